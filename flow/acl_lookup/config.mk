@@ -75,9 +75,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/place_report.tcl
 export PRE_CTS_TCL = $(FLOW_DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so repair
-# leaves 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, and the routed
+# clock branch of the channel macros came out 25 ps later at FF than the tree's estimate
+# (run p03b: -15.4 ps on 17 write-data pins after repair at 10 ps), so repair leaves 25 ps.
+export HOLD_SLACK_MARGIN = 25
+# The routed key-to-compare path lost 10 ps against global route (run p03b: -9.5 ps).
+export SETUP_SLACK_MARGIN = 15
+# Two pins ended 2% over the 320 ps slew limit at SS after routing (run p03b).
+export SLEW_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/pre_grt.tcl
