@@ -1,8 +1,8 @@
 CHECKS := build/checks
-PARTITION_RESULTS ?= build/flow/acl_lookup/results/asap7/acl_lookup/base
-TOP_RESULTS ?= build/flow/daman_acl/results/asap7/daman_acl/base
-CHECK_PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
-CHECK_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+PARTITION_FINAL ?= build/flow/acl_lookup/results/asap7/acl_lookup/base
+TOP_FINAL ?= build/flow/daman_acl/results/asap7/daman_acl/base
+CHECK_PARTITION_ODB ?= $(PARTITION_FINAL)/6_final.odb
+CHECK_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 CHECK_PARTITION_SIGNOFF ?= build/signoff/acl_lookup
 CHECK_TOP_SIGNOFF ?= build/signoff/daman_acl
 CHECK_PARTITION_NETLIST ?= $(CHECK_PARTITION_SIGNOFF)/layout/final.v

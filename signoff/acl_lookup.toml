@@ -2,10 +2,15 @@ include = "signoff/acl_lookup.limits.toml"
 design = "designs/acl_lookup.json"
 patience = 2
 
+# The flow's variant that holds the final layout: "base" straight from the flow; "eco" after
+# the ECO stage on the routed database, which does not yet improve the layout (runs p04c-e).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/acl_lookup/results/asap7/acl_lookup/base/1_2_yosys.v"
-odb = "build/flow/acl_lookup/results/asap7/acl_lookup/base/6_final.odb"
-gds = "build/flow/acl_lookup/results/asap7/acl_lookup/base/6_final.gds"
+odb = "build/flow/acl_lookup/results/asap7/acl_lookup/$variant/6_final.odb"
+gds = "build/flow/acl_lookup/results/asap7/acl_lookup/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

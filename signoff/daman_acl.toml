@@ -2,14 +2,18 @@ include = ["signoff/daman_acl.limits.toml", "flow/daman_acl/bumps.toml"]
 design = "designs/daman_acl.json"
 patience = 4
 
+# The flow's variant that holds the final layout: "base" straight from the flow; "eco" after
+# the ECO stage on the routed database, which does not yet improve the layout (runs p04c-e,
+# t04b). The partition's layout is its base variant.
 [vars]
+variant = "base"
 partition = "build/flow/acl_lookup/results/asap7/acl_lookup/base"
 abstract = "build/flow/acl_lookup/abstract"
 
 [files]
 synth = "build/flow/daman_acl/results/asap7/daman_acl/base/1_2_yosys.v"
-odb = "build/flow/daman_acl/results/asap7/daman_acl/base/6_final.odb"
-gds = "build/flow/daman_acl/results/asap7/daman_acl/base/6_final.gds"
+odb = "build/flow/daman_acl/results/asap7/daman_acl/$variant/6_final.odb"
+gds = "build/flow/daman_acl/results/asap7/daman_acl/$variant/6_final.gds"
 
 [power]
 mode = "func"

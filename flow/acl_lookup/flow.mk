@@ -17,7 +17,7 @@ ACL_LOOKUP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: acl_lookup-synth acl_lookup-floorplan acl_lookup-gp acl_lookup-place acl_lookup-image \
-	acl_lookup-route-image acl_lookup-abstract acl_lookup-orfs acl_lookup-clean
+	acl_lookup-route-image acl_lookup-eco acl_lookup-abstract acl_lookup-orfs acl_lookup-clean
 
 acl_lookup-synth:
 	$(ACL_LOOKUP_ORFS) synth
@@ -49,6 +49,28 @@ acl_lookup-route-image:
 	mkdir -p $(ACL_LOOKUP_ROOT)/runs/images
 	IMAGE_GDS=$(ACL_LOOKUP_RESULTS)/6_final.gds IMAGE_FILE=$(ACL_LOOKUP_ROOT)/runs/images/acl_lookup_route.png \
 		klayout -zz -r $(ACL_LOOKUP_ROOT)/flow/common/route_image.py
+
+# ECO
+# A scripted stage on the routed database (flow/common/eco.tcl): the base variant's final
+# database goes into the eco variant, whose final report, SPEF and GDS the flow then writes.
+# Sign-off and the abstract read the base variant.
+# Not part of 'make signoff': with this router the ECO's detailed route either starts at
+# 379,244 violations (only the touched nets' wires destroyed, with or without the other nets'
+# guides) or routes the whole block again and loses setup (partition -79.9 ps, top -279 ps
+# from +18 and +21.5 ps), runs p04c to p04e and t04b.
+ACL_LOOKUP_ECO_RESULTS := $(ACL_LOOKUP_WORK)/results/asap7/acl_lookup/eco
+ACL_LOOKUP_ECO_MARGINS ?= ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5
+
+acl_lookup-eco:
+	rm -rf $(ACL_LOOKUP_ECO_RESULTS)
+	mkdir -p $(ACL_LOOKUP_ECO_RESULTS)
+	cp $(ACL_LOOKUP_RESULTS)/6_final.odb $(ACL_LOOKUP_ECO_RESULTS)/6_0_eco.odb
+	cp $(ACL_LOOKUP_RESULTS)/6_final.sdc $(ACL_LOOKUP_ECO_RESULTS)/6_0_eco.sdc
+	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco $(ACL_LOOKUP_ECO_MARGINS) run \
+		RUN_SCRIPT=$(ACL_LOOKUP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_1_fill.odb
+	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_final.gds
 
 # ABSTRACT
 # LEF and one Liberty view per corner, from the routed database and its extracted parasitics.

@@ -30,6 +30,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                          $(PARTITION_ABSTRACT)/acl_lookup.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PARTITION_ABSTRACT)/acl_lookup_slow.lib
+# The routed partition's layout is merged into the top's GDS.
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/acl_lookup/results/asap7/acl_lookup/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # CORNERS AND LIBRARIES
 # LVT comes first, so flops, ties and clock buffers are LVT; RVT and SLVT are there for repair.

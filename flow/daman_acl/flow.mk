@@ -18,7 +18,7 @@ DAMAN_ACL_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: daman_acl-abstract daman_acl-insertion daman_acl-synth daman_acl-floorplan daman_acl-place \
 	daman_acl-cts daman_acl-grt daman_acl-finish daman_acl-orfs daman_acl-bumps daman_acl-image \
-	daman_acl-route-image daman_acl-clean
+	daman_acl-route-image daman_acl-eco daman_acl-clean
 
 # PARTITION ABSTRACT
 # Written from the partition's database into our own folder, one corner per session, because
@@ -77,6 +77,27 @@ daman_acl-grt: daman_acl-abstract
 
 daman_acl-finish: daman_acl-abstract
 	$(DAMAN_ACL_ORFS) finish
+
+# ECO
+# The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top: the base
+# variant's final database goes into the eco variant.
+# Not part of 'make signoff': with this router the ECO's detailed route either starts at
+# 379,244 violations (only the touched nets' wires destroyed, with or without the other nets'
+# guides) or routes the whole block again and loses setup (partition -79.9 ps, top -279 ps
+# from +18 and +21.5 ps), runs p04c to p04e and t04b.
+DAMAN_ACL_ECO_RESULTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl/eco
+DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
+
+daman_acl-eco:
+	rm -rf $(DAMAN_ACL_ECO_RESULTS)
+	mkdir -p $(DAMAN_ACL_ECO_RESULTS)
+	cp $(DAMAN_ACL_RESULTS)/6_final.odb $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.odb
+	cp $(DAMAN_ACL_RESULTS)/6_final.sdc $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.sdc
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco $(DAMAN_ACL_ECO_MARGINS) run \
+		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.odb
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(DAMAN_ACL_ECO_RESULTS)/6_final.gds
 
 # Any ORFS target or step, e.g. ORFS_TARGETS='clean_cts cts'.
 daman_acl-orfs:
