@@ -139,3 +139,58 @@ setup, unless the record says otherwise.
      - 2,428 (router, pass 2)
      - 3,071 std cells (30,693 cells)
      - t03_top_detail_route.rst
+   * - p04a
+     - acl_lookup
+     - f017bca (M5 at 2.7 um)
+     - global route, stopped
+     - not read
+     - not read
+     - -151 at macro pins before repair
+     - 20 extra iterations to clear
+     - not routed
+     - 14,976 cells after hold repair
+     - p04_partition_margins.rst
+   * - p04b
+     - acl_lookup
+     - f017bca
+     - GDS, signoff
+     - +22.0 (signoff, func SS)
+     - 0
+     - +15.4 (signoff, FF)
+     - 0
+     - 0 (router and deck)
+     - 1,588 std cells (12,406 cells)
+     - p04_partition_margins.rst
+   * - p04c-e
+     - acl_lookup
+     - 6e3da11
+     - ECO on p04b
+     - -79.9 (p04d, flow extraction)
+     - -376
+     - +9.9 (p04d)
+     - not applicable
+     - 379,244 in pass 1 (p04c, p04e), 0 (p04d)
+     - 9 buffers added
+     - p04_partition_margins.rst
+   * - t04a
+     - daman_acl
+     - f017bca
+     - GDS, signoff
+     - +27.1 (signoff, SS)
+     - 0
+     - -20.2 (signoff, FF, 19 ends)
+     - 0
+     - 0 (router)
+     - 2,845 std cells (20,424 cells)
+     - t04_top_routed.rst
+   * - t04b
+     - daman_acl
+     - 6e3da11
+     - ECO on t04a
+     - -279 (flow extraction)
+     - not read
+     - -1.1
+     - not applicable
+     - 0 (router)
+     - 211 cells added or resized
+     - t04_top_routed.rst

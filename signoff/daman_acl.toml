@@ -40,6 +40,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide at word addresses, so the byte offset within a word is ignored (interface specification, Registers)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -59,11 +64,8 @@ from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous APB reset; u_apb_reset takes both edges into pclk before any other register sees it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "shift holds both resets inactive, and the scan muxes give the reset synchronizers' stages their scan inputs"
+# The crossing check does not search the shift mode, which only shifts scan chains: the shift
+# SDC holds both resets inactive by case analysis.
 
 [[crossing]]
 scheme = "synchroniser"

@@ -87,9 +87,15 @@ export POST_CTS_TCL = $(FLOW_DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DAMAN_ACL_SDC = $(SDC_FILE)
 export DAMAN_ACL_PARTITION_INSERTION ?= 166
-# The partition's views leave hold at the spine crossings a little better than the routed
-# block gives, so repair leaves 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Repair leaves 20 ps of hold, and the flow's SDC asks 30 ps more at the header inputs. At 15 ps
+# (run t04a) the routed top missed hold by 20.2 ps at FF on 19 header registers fed from
+# in_hdr, which global route had met by +9 ps, and by 3.1 ps at SS on the action SRAM's
+# address. At 40 ps everywhere (t05a) the tree's repair ran out of buffers (RSZ-0060 at 10,196),
+# since every scan link is a bare-wire hold path.
+export HOLD_SLACK_MARGIN = 20
+# The routed top of t04a had 31 pins over the 320 ps slew limit at SS (worst 392 ps) after
+# repair at global route with no margin.
+export SLEW_MARGIN = 25
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING

@@ -12,3 +12,9 @@ set_input_delay {*}$clk_outside -min 0 $scan_controls
 # period, and the sign-off modes hold them constant. Here they need hold and electrical repair
 # alone, not a setup check at the functional period.
 set_false_path -setup -from $scan_controls
+
+# HEADER INPUT HOLD
+# The routed top of run t04a lost about 30 ps of hold at the header registers behind in_valid and
+# in_hdr against global route, so the flow repairs them as if the header arrived 30 ps earlier
+# than the specification's minimum. Sign-off keeps the specification's 0.
+set_input_delay {*}$clk_outside -min -30 $header_inputs
