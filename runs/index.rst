@@ -194,3 +194,36 @@ setup, unless the record says otherwise.
      - 0 (router)
      - 211 cells added or resized
      - t04_top_routed.rst
+   * - t05a
+     - daman_acl
+     - 43d443b (hold margin 40)
+     - clock tree, stopped (RSZ-0060)
+     - not read
+     - not read
+     - 10,196 hold buffers, limit reached
+     - not routed
+     - not routed
+     - not read
+     - t05_top_hold.rst
+   * - t05b
+     - daman_acl
+     - 43d443b
+     - GDS, signoff without drc
+     - +23.6 (signoff, SS)
+     - 0
+     - -14.2 (signoff, FF, 7 ends)
+     - 0
+     - 0 (router); deck not finished
+     - 2,959 std cells (21,812 cells)
+     - t05_top_hold.rst
+   * - c01
+     - both
+     - 43d443b
+     - own checks on p04b and t05b
+     - +24.0 (flat, func slow)
+     - 0
+     - -42.5 (flat, func fast)
+     - not applicable
+     - not applicable
+     - not applicable
+     - c01_own_checks.rst

@@ -8,19 +8,23 @@ with a fixed latency of 12 cycles. It is built in ASAP7 as a top level
 (`daman_acl`) holding four placed copies of one hardened lookup partition
 (`acl_lookup`), with OpenROAD-flow-scripts.
 
-![placed top level](runs/images/daman_acl_place.png)
+![routed top level](runs/images/daman_acl_route.png)
 
-The top level as placed (run t01): four partitions beside the spine, the
+The top level as routed (run t05): four partitions beside the spine, the
 VLAN SRAMs in its south half and the action SRAM in its north half.
 
-**Status: not signed off.** The partition is routed to GDS and its sign-off
-run ends SIGNOFF OPEN: 24 checks pass, and setup (-9.5 ps), hold (-15.4 ps),
-slew (2 pins) and IR drop (0.556% against 0.4%) are open. The top level is
-placed with its clock tree built and globally routed with timing met; it
-is not yet detail-routed, so its sign-off has not run. The RTL is frozen at commit 96fccbb, with the outlines of both
-levels (partition die 142.614 x 228.69 um, top die 459.702 x 470.61 um; see
-the plan). Figures below are from commit 3034c3b
-(partition sign-off) and the runs named.
+**Status: not signed off.** Both levels are routed to GDS with 0 router
+violations and have had their sign-off runs. The partition's run ends
+SIGNOFF OPEN: 26 checks pass, with setup (+22.0 ps) and hold (+15.4 ps) met
+at every corner; nine slews over the limit and IR drop (0.581% against 0.4%)
+are open (run p04b). The top's run without the DRC deck passes setup
+(+23.6 ps), IR drop (0.659% against 1.6%), LVS, equivalence and the rest;
+hold misses by 14.2 ps at FF on 7 endpoints, one data slew and eight clock
+slews are over, and its DRC run (442 windows, over an hour) has not
+finished in this record (run t05). The RTL is frozen at commit 96fccbb,
+with the outlines of both levels (partition die 142.614 x 228.69 um, top die
+459.702 x 470.61 um; see the plan). Figures below are from commit 43d443b,
+runs p04b (partition) and t05b (top); the records are in `runs/`.
 
 ## Targets and results
 
@@ -28,34 +32,50 @@ the plan). Figures below are from commit 3034c3b
 |---|---|---|---|
 | throughput | at least 1,107 M lookups/s | 1,107.3 M lookups/s | bench `workload`, sign-off `bench` |
 | latency | at most 14 cycles | 12 cycles | bench, every run |
-| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition -9.5 ps (1 endpoint); top +5.9 ps at global route, not yet read at sign-off (run t02) | partition sign-off p03; t01 |
-| hold, FF | slack at least 0 | partition -15.4 ps (17 endpoints); top +10.6 ps at global route (run t02) | partition sign-off p03 |
-| top port budgets | header in 400 ps, out 355 ps, APB 5 ns | constrained as limited; early checks pass | `signoff --early`, top |
+| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.0 ps; top +23.6 ps | sign-off p04b, t05b |
+| hold, every corner | slack at least 0 | partition +15.4 ps (FF); top -14.2 ps at FF (7 endpoints), met at SS and TT | sign-off p04b, t05b |
+| slew | at most 320 ps (data), 60 ps (clock) | partition 9 data pins over at SS (worst 473 ps); top 1 data pin (338 ps) and 8 clock pins at TT (80 ps) | sign-off p04b, t05b |
+| top port budgets | header in 400 ps, out 355 ps, APB 5 ns | constrained as limited; `sdc` and `constrained` pass | sign-off t05b |
 | partition constraints | one set for all four copies | one set, first budgets 60% outside; rebudget not done | `constraints/` |
-| partition utilization | 56% starting figure | 57.5% as routed (56.0% at floorplan) | partition sign-off |
+| partition utilization | 56% starting figure | 57.8% as routed (56.0% at floorplan) | sign-off p04b |
 | partition outline | about 1.6:1, pins on the spine edge | 142.614 x 228.69 um (1.604:1), 203 of 203 pins on the east edge | floorplan check |
-| channels between partitions | at most 10 um | 8.91 um | floorplan check, top placement |
-| top outline | near square | 459.70 x 470.61 um (1.024:1) | floorplan check, top placement |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as configured; partition routed on M2 to M6 | sign-off `routing`, partition |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) at placement | target check |
-| static IR drop | 0.4% partition, 1.6% top | partition 0.556% (VDD), 0.524% (VSS); top not measured | partition sign-off |
-| DRC, LVS | clean | partition: 0 violations, LVS clean; top no GDS | partition sign-off |
-| cells | about 93,000 as placed (plan) | partition 11,125 routed; top 30,693 at global route; about 75,200 together | p03, t02 |
+| channels between partitions | at most 10 um | 8.91 um | floorplan check |
+| top outline | near square | 459.70 x 470.61 um (1.024:1) | floorplan check |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as configured; `routing` passes at both levels | sign-off |
+| static IR drop | 0.4% partition, 1.6% top | partition 0.581% (VDD), 0.516% (VSS); top 0.659% | sign-off p04b, t05b |
+| DRC, LVS | clean | partition: 0 beyond the stock rules, LVS clean; top: LVS clean, DRC not finished | sign-off p04b, t05b |
+| power | recorded | partition 81.9 mW; top with four partitions 354.9 mW | sign-off `power` |
+| cells | about 93,000 as placed (plan) | partition 12,406 placed; top 21,812 placed; 38,961 logic cells over all levels | sign-off p04b, t05b |
 
 ## Open items
 
-- Top level: GDS and the whole sign-off run are not done. Global route meets
-  setup by 5.9 ps and hold by 10.6 ps with 0 overflow (run t02), after the
-  north partitions' scan ports moved to the north edge. The first detailed
-  route stood at 2,428 violations in its second pass when it was stopped
-  (run t03).
-- Partition: setup -9.5 ps, hold -15.4 ps, two slews 2% over the limit and
-  IR drop 0.556% against 0.4% (run p03). No ECO has been run yet.
-- The partition's port budgets have not been rebudgeted from flat timing,
-  because flat timing with extracted parasitics needs the routed top.
-- Flat timing, the scan shift simulation and the target check have run only
-  on placed and clock-tree databases (`scripts/checks.mk`); their final runs
-  wait for the routed top.
+- Top hold: -14.2 ps at FF on 7 endpoints, the partitions' hit outputs into
+  the spine's merge registers (run t05b); flat timing with extracted
+  parasitics reads -42.5 ps there (run c01). The top's tree places each
+  partition's clock pin early by the partition's slow-corner insertion delay
+  (166 ps); at the fast corner that is too much, and the hit crossing's skew
+  is 56.4 ps against 44.4 ps in u_lookup0. Not yet mended.
+- Top slews: one data pin at 338 ps (SS) and eight clock pins at 80 ps (TT)
+  over the limits (run t05b).
+- Top DRC: the deck reads 442 windows of the top's GDS and takes over an
+  hour here; no finished run is part of this record. The partition's
+  deck passes.
+- Partition slews: nine pins at SS (worst 473 ps), on nets that detailed
+  routing made much longer than global route estimated (run p04b).
+- Partition IR drop: 0.581% against 0.4%, at the macro clock buffers in the
+  compare channel. Denser M5 straps congested the channel (p04a) and denser
+  M6 straps did not lower it (p04b); the cause is not found.
+- The ECO stage on the routed database (`flow/common/eco.tcl`) does not work
+  with this router yet: its detailed route either starts at 379,244
+  violations over the kept wires or routes the whole block again and loses
+  setup (runs p04c-e, t04b). It is kept out of `make signoff`.
+- The top's sign-off record: runs/signoff.csv has top rows only if the
+  recording run named in run t05 finished; see `signoff/pending`.
+- Own checks (run c01): scan shift through all 24 chain sets, the four-state
+  simulation, flat timing at the slow corner and in shift mode, and 49
+  target checks pass; flat timing in func mode at the fast corner and the
+  crossing skew of u_lookup0 and u_lookup1 at the fast corner fail, as above.
+- The partition's port budgets have not been rebudgeted from flat timing.
 - One mutant of the partition survives (`lookup_rank6` stuck at 1): it only
   makes the hit outputs non-zero in idle cycles, which the top ignores, and
   the testbench sees the partition only through the top's ports. A
