@@ -31,7 +31,8 @@ Sign-off, every check but drc (which runs on its own)::
    OPEN  electrical   slew/func/SS: 1 pins over; worst header_rank[152]$_DFFE_PP_/D 0.338 ns
    OPEN  clocks       slew/func/TT: 79.839 ps (at most 60), u_range.match_rank2[6]$_DFFE_PP_/CLK; 8 of 3464 pins over
    OPEN  levels       the partition's own run is SIGNOFF OPEN (p04b)
-   OPEN  record       runs/signoff.csv has no row for daman_acl
+   OPEN  record       runs/signoff.csv had no row for daman_acl; a second run with --record
+                      (every check but drc, 24 passed) wrote its 16 figures
    PASS  setup at every corner, structure, crossings, ir, power, lvs, routing, grid, macros,
          equiv, gatesim, rtl, sdc, constrained, exceptions, bench, coverage, mutants
    (the other FAIL lines were pending rows written before the top was routed, now removed)

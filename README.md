@@ -69,9 +69,10 @@ runs p04b (partition) and t05b (top); the records are in `runs/`.
   with this router yet: its detailed route either starts at 379,244
   violations over the kept wires or routes the whole block again and loses
   setup (runs p04c-e, t04b). It is kept out of `make signoff`.
-- The top's sign-off record: runs/signoff.csv has top rows only if the
-  recording run named in run t05 finished; see `signoff/pending`.
-- Own checks (run c01): scan shift through all 24 chain sets, the four-state
+- The top's rows in runs/signoff.csv come from a recording run of t05b
+  with every check but drc (`--record`); the record check compares later
+  runs with them.
+- Own checks (run c01): scan shift through the partition's 4 chains and the top's 20, the four-state
   simulation, flat timing at the slow corner and in shift mode, and 49
   target checks pass; flat timing in func mode at the fast corner and the
   crossing skew of u_lookup0 and u_lookup1 at the fast corner fail, as above.
