@@ -213,7 +213,7 @@ setup, unless the record says otherwise.
      - 0
      - -14.2 (signoff, FF, 7 ends)
      - 0
-     - 0 (router); deck not finished
+     - 0 (router and deck, 442 windows)
      - 2,959 std cells (21,812 cells)
      - t05_top_hold.rst
    * - c01

@@ -20,8 +20,9 @@ at every corner; nine slews over the limit and IR drop (0.581% against 0.4%)
 are open (run p04b). The top's run without the DRC deck passes setup
 (+23.6 ps), IR drop (0.659% against 1.6%), LVS, equivalence and the rest;
 hold misses by 14.2 ps at FF on 7 endpoints, one data slew and eight clock
-slews are over, and its DRC run (442 windows, over an hour) has not
-finished in this record (run t05). The RTL is frozen at commit 96fccbb,
+slews are over; its DRC run (the deck on 442 of the die's 2,208 windows,
+26 minutes) finds no marker beyond the rules that stock blocks break too
+(run t05). The RTL is frozen at commit 96fccbb,
 with the outlines of both levels (partition die 142.614 x 228.69 um, top die
 459.702 x 470.61 um; see the plan). Figures below are from commit 43d443b,
 runs p04b (partition) and t05b (top); the records are in `runs/`.
@@ -43,7 +44,7 @@ runs p04b (partition) and t05b (top); the records are in `runs/`.
 | top outline | near square | 459.70 x 470.61 um (1.024:1) | floorplan check |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as configured; `routing` passes at both levels | sign-off |
 | static IR drop | 0.4% partition, 1.6% top | partition 0.581% (VDD), 0.516% (VSS); top 0.659% | sign-off p04b, t05b |
-| DRC, LVS | clean | partition: 0 beyond the stock rules, LVS clean; top: LVS clean, DRC not finished | sign-off p04b, t05b |
+| DRC, LVS | clean | partition: 0 beyond the stock rules, LVS clean; top: 0 beyond the stock rules on 442 sampled windows, LVS clean | sign-off p04b, t05b |
 | power | recorded | partition 81.9 mW; top with four partitions 354.9 mW | sign-off `power` |
 | cells | about 93,000 as placed (plan) | partition 12,406 placed; top 21,812 placed; 38,961 logic cells over all levels | sign-off p04b, t05b |
 
@@ -57,9 +58,8 @@ runs p04b (partition) and t05b (top); the records are in `runs/`.
   is 56.4 ps against 44.4 ps in u_lookup0. Not yet mended.
 - Top slews: one data pin at 338 ps (SS) and eight clock pins at 80 ps (TT)
   over the limits (run t05b).
-- Top DRC: the deck reads 442 windows of the top's GDS and takes over an
-  hour here; no finished run is part of this record. The partition's
-  deck passes.
+- Top DRC ran on a sample of 442 of the die's 2,208 windows, as the
+  sign-off command draws them; the other windows were not checked.
 - Partition slews: nine pins at SS (worst 473 ps), on nets that detailed
   routing made much longer than global route estimated (run p04b).
 - Partition IR drop: 0.581% against 0.4%, at the macro clock buffers in the
