@@ -24,8 +24,9 @@ slews are over; its DRC run (the deck on 442 of the die's 2,208 windows,
 26 minutes) finds no marker beyond the rules that stock blocks break too
 (run t05). The RTL is frozen at commit 96fccbb,
 with the outlines of both levels (partition die 142.614 x 228.69 um, top die
-459.702 x 470.61 um; see the plan). Figures below are from commit 43d443b,
-runs p04b (partition) and t05b (top); the records are in `runs/`.
+459.702 x 470.61 um; see the plan). Figures below are from commit 43d443b (top,
+run t05b) and f017bca (partition, run p04b, whose flow is unchanged since); the
+records are in `runs/`.
 
 ## Targets and results
 
