@@ -33,8 +33,11 @@ capacity in the channel. M5 went back to 5.4 um.
 p04b: M6 straps at 2.7 um, routed and signed off
 ------------------------------------------------
 
-Global routing needed no extra iteration; after repair it read setup
-+16.6 ps and hold +25 ps (229 hold buffers). Detailed routing ended with 0
+Global routing read setup +16.6 ps and hold +25 ps after repair (229 hold
+buffers). Correction: this record first said that global routing needed no
+extra iteration. Its log (5_1_grt.log of the base variant, read again before
+the next run overwrote it) shows 14 extra iterations before the final
+congestion report; the flow, which stops on overflow left after them, went on. Detailed routing ended with 0
 violations in 20 minutes; the whole flow took 38 minutes.
 
 Sign-off (every mode and corner)::

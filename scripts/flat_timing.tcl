@@ -220,6 +220,72 @@ if {$mode eq "func"} {
   close $stream
 }
 
+# TIME SPENT OUTSIDE EACH PARTITION PORT
+# The partition's constraints give each port group a share of the period outside, counted from
+# the partition's mean register clock arrival (the at_mean_arrival reference of its SDC). Here
+# the same share is read from both netlists at once: for an input, the latest arrival at the
+# copy's pins less the copy's mean register clock arrival; for an output, the period and that
+# mean less the earliest required time at the pins and the 27 ps of setup uncertainty, which
+# the partition's SDC adds on its own. The rebudget takes the largest share of the four copies.
+if {$mode eq "func" && $corner eq "slow"} {
+  set budget_groups {
+    key_in {in {key_valid key_write key_data[*]}}
+    cfg_in {in {cfg_valid cfg_addr[*] cfg_wdata[*]}}
+    reset_in {in {rst_n}}
+    hit_out {out {hit_found hit_prio[*] hit_action[*]}}
+  }
+  set period [get_property [get_clocks clk] period]
+  set stream [open $out_dir/port_budget.tsv w]
+  puts $stream "copy	group	outside_ps	share"
+  puts "time outside the partition ports (ps, share of the period):"
+  foreach copy $copies {
+    set registers {}
+    foreach cell [all_registers -cells] {
+      if {[string match "$copy/*" [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend registers $cell
+      }
+    }
+    set reference [lindex [arrival_ps $registers] 0]
+    set line "$copy (mean register clock $reference ps):"
+    foreach {group spec} $budget_groups {
+      lassign $spec direction ports
+      # The partition's ports are hierarchical pins, which are not timed: the leaf pins on the
+      # copy's side of each port net stand for them (its input buffers, its output drivers).
+      set pins {}
+      foreach net [get_nets [lmap port $ports {string cat $copy/ $port}]] {
+        foreach pin [get_pins -quiet -of_objects $net] {
+          if {![get_property $pin is_hierarchical] && [string match "$copy/*" [get_full_name $pin]]
+              && [get_property $pin direction] eq ($direction eq "in" ? "input" : "output")} {
+            lappend pins $pin
+          }
+        }
+      }
+      set times {}
+      foreach pin $pins {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_max_$edge]
+          set slack [get_property $pin slack_max_$edge]
+          if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} continue
+          if {$direction eq "in"} {
+            lappend times [expr {$arrival - $reference}]
+          } else {
+            lappend times [expr {$period + $reference - 27.0 - ($arrival + $slack)}]
+          }
+        }
+      }
+      if {[llength $times] == 0} {
+        stop "$copy $group: no timed pin"
+      }
+      set outside [tcl::mathfunc::max {*}$times]
+      set share [expr {$outside / $period}]
+      puts $stream [format "%s\t%s\t%.1f\t%.3f" $copy $group $outside $share]
+      append line [format " %s %.1f (%.3f)" $group $outside $share]
+    }
+    puts $line
+  }
+  close $stream
+}
+
 puts "flat timing $mode $corner: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

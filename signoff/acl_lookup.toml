@@ -20,14 +20,32 @@ sdc = ["constraints/acl_lookup_func.sdc"]
 name = "shift"
 sdc = ["constraints/acl_lookup_shift.sdc"]
 
-# First port budgets, from the plan: 60% of the period outside at every port.
+# Port budgets, rebudgeted once from flat timing (constraints: the partition's port budgets;
+# run c02): the share of the period outside at each port group, which the SDC's -max must
+# reach. "*" holds the smallest share and the named groups tighten it.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 against = "mean"
+
+[[timing.port]]
+name = "key_*"
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 60.0]
 
 [[macro]]
 name = "fakeram7_64x256"
