@@ -86,3 +86,9 @@ export SLEW_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/pre_grt.tcl
+# Design repair once more after the hold buffers, at a 30% slew margin: at 10% (run p04b)
+# nine pins ended over the 320 ps limit at SS on long nets driven by hold buffers (worst 473 ps).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_grt.tcl
+export POST_GRT_SLEW_MARGIN = 30
+export POST_GRT_CAP_MARGIN = 10
+export POST_GRT_MAX_WIRE_LENGTH = 50

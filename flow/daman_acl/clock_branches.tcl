@@ -3,11 +3,14 @@
 # port, repeaters about every 40 um where no macro lies below, and a buffer at its clock pin.
 # An SRAM's pin is timed against the mean clock arrival at the top's registers. A partition's
 # pin comes earlier by the partition's own insertion delay, so that its rank 5 and rank 9
-# registers are clocked with the top's key and hit registers across each spine crossing. Where
+# registers are clocked with the top's key and hit registers across each spine crossing, less a
+# trim for each copy that the routed branches call for. Where
 # a branch cannot arrive that early, delay buffers go in front of the register tree.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set partition_insertion $::env(DAMAN_ACL_PARTITION_INSERTION)
+# Each copy's pin comes that much later again (ps), from its routed branch: see config.mk.
+set partition_trim $::env(DAMAN_ACL_PARTITION_TRIM)
 set port_net [[$block findBTerm clk] getNet]
 set repeater_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -132,7 +135,13 @@ foreach name $::macro_clock_pins {
   [$launch findITerm A] connect $port_net
   lappend launches [$launch getName]
 
-  set offset [expr {[[$macro getMaster] getName] eq "acl_lookup" ? -$partition_insertion : 0.0}]
+  set offset 0.0
+  if {[[$macro getMaster] getName] eq "acl_lookup"} {
+    if {![dict exists $partition_trim $name]} {
+      utl::error FLW 9256 "No clock trim for partition $name in DAMAN_ACL_PARTITION_TRIM."
+    }
+    set offset [expr {[dict get $partition_trim $name] - $partition_insertion}]
+  }
   lappend branches [list $name $offset $launch $pin_inst]
 }
 

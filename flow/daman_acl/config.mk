@@ -87,6 +87,16 @@ export POST_CTS_TCL = $(FLOW_DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DAMAN_ACL_SDC = $(SDC_FILE)
 export DAMAN_ACL_PARTITION_INSERTION ?= 166
+# Trims (ps) by which each copy's pin comes later than that at the slow corner. Branches tuned
+# on placement estimates alone (run t05b) came out of routing with the partitions' key registers
+# from 20 ps ahead of the top's key registers to 3 ps behind them at SS and 10 to 42 ps ahead
+# at FF, the west pair, whose branches are mostly delay buffers, the furthest ahead: the hit crossing's skew at FF was
+# 56.4 ps (u_lookup0) and 47.1 ps (u_lookup1) against 44.4 ps. A delay buffer gains about 0.6 of
+# its slow delay at FF, so each trim centres its copy's key and hit skews at both corners
+# within that bound, from t05b's flat timing (run c01).
+export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 40 u_lookup1 35 u_lookup2 15 u_lookup3 8
+# Registers further than this from their leaf driver (um) get a leaf buffer of their own.
+export DAMAN_ACL_LEAF_REACH ?= 45
 # Repair leaves 20 ps of hold, and the flow's SDC asks 30 ps more at the header inputs. At 15 ps
 # (run t04a) the routed top missed hold by 20.2 ps at FF on 19 header registers fed from
 # in_hdr, which global route had met by +9 ps, and by 3.1 ps at SS on the action SRAM's
@@ -100,6 +110,14 @@ export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/pre_grt.tcl
+# Design repair once more after the hold buffers, as in the partition: one data pin of run t05
+# ended at 338 ps against 320 ps at SS after repair at a 25% margin.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_grt.tcl
+export POST_GRT_SLEW_MARGIN = 35
+export POST_GRT_CAP_MARGIN = 10
+# At 100 um the trial (run t06) buffered 773 nets, most of them spine nets that met their
+# limits, and setup fell from +10 to +0.7 ps at global route: only the longest are buffered.
+export POST_GRT_MAX_WIRE_LENGTH = 300
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl

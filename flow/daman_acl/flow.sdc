@@ -18,3 +18,19 @@ set_false_path -setup -from $scan_controls
 # in_hdr against global route, so the flow repairs them as if the header arrived 30 ps earlier
 # than the specification's minimum. Sign-off keeps the specification's 0.
 set_input_delay {*}$clk_outside -min -30 $header_inputs
+
+# HIT CROSSING HOLD
+# The partition's fast view carries one clock-to-output arc a pin, its latest, so timed on the
+# views the hit outputs reach the spine's hit registers later than they do in the partition's
+# own netlist: sign-off read -14.2 ps of hold at FF at u_merge.action[8] of run t05 where flat
+# timing with both netlists read -42.5 ps (u_lookup0/hit_action[8]: 158.4 ps from the clock pin
+# on the view, 141 ps in the netlist). The flow repairs the hit crossing as if its hold check
+# were 30 ps tighter than the specification's; sign-off and flat timing keep the 8 ps.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set hit_capture [get_fanout -from [get_pins {u_lookup*/hit_*}] -endpoints_only -only_cells]
+  set hit_capture_clocks [get_pins -of_objects $hit_capture -filter "is_clock"]
+  if {[llength $hit_capture_clocks] == 0} {
+    error "No register takes the partitions' hit outputs."
+  }
+  set_clock_uncertainty -hold [expr {8 + 30}] $hit_capture_clocks
+}

@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/daman_acl/clock_leaves.tcl
 source $::env(PROJECT_ROOT)/flow/daman_acl/clock_branches.tcl
 
 # PORT BUDGETS AFTER THE TREE
