@@ -115,9 +115,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_grt.tcl
 export POST_GRT_SLEW_MARGIN = 35
 export POST_GRT_CAP_MARGIN = 10
-# At 100 um the trial (run t06) buffered 773 nets, most of them spine nets that met their
-# limits, and setup fell from +10 to +0.7 ps at global route: only the longest are buffered.
-export POST_GRT_MAX_WIRE_LENGTH = 300
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl
