@@ -86,8 +86,7 @@ export SLEW_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/pre_grt.tcl
-# Design repair once more after the hold buffers, at a 30% slew margin: at 10% (run p04b)
-# nine pins ended over the 320 ps limit at SS on long nets driven by hold buffers (worst 473 ps).
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/post_grt.tcl
-export POST_GRT_SLEW_MARGIN = 30
-export POST_GRT_CAP_MARGIN = 10
+# No design repair after the hold buffers here, unlike the top (flow/common/post_grt.tcl): in
+# the compare channel its 243 buffers and the incremental global route after them (run p05b)
+# left 12 slews over the limit at global route (worst 552 ps) and setup at -18.6 ps from
+# +21.3 ps before legalization, worse than the nine routed slews that it was to mend (p04b).

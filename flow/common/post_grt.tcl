@@ -1,15 +1,11 @@
 # SLEW AFTER HOLD REPAIR
 # At global route the flow repairs slew and capacitance first and timing after, so the hold
-# buffers (BUFx2) that timing repair puts in front of a long net drive it unrepaired. In the
-# routed partition of run p04b eight of the nine pins over the 320 ps slew limit at SS lay on
-# such nets across the compare channel, driven by a hold buffer or by a register's QN over
-# 70 to 84 um (worst 473 ps). Design repair runs once more here, after timing repair, with a
-# wider margin than the flow's.
-#
-# Buffering every net longer than 50 um as well (run p05a), for the nets that routed longer
-# and more resistive than global route's estimate, put 3,373 buffers into 1,838 nets, below
-# the 151 um that repair gives as the length where buffering pays, and setup fell from +10 to
-# -97 ps: the hook keeps to slew and capacitance.
+# buffers (BUFx2) that timing repair puts in front of a long net drive it unrepaired. Design
+# repair runs once more here, after timing repair, with a wider margin than the flow's, and
+# timing repair after it. The top uses it (one routed data slew of run t05 was over the
+# limit). The partition does not: in its congested compare channel the new buffers and the
+# incremental global route after them cost 40 ps of setup (run p05b), and buffering every net
+# over 50 um as well (run p05a) put 3,373 buffers into 1,838 nets and took setup to -97 ps.
 #
 # Environment: POST_GRT_SLEW_MARGIN and POST_GRT_CAP_MARGIN (percent).
 estimate_parasitics -global_routing
