@@ -7,7 +7,8 @@
 # p04b and top of t05b): the largest share that any of the four copies spends outside, with
 # 0.05 of the period added and rounded up to the next 0.05. The margin covers the later top
 # tree's trims, which move each copy's registers up to 40 ps later and so lengthen the time
-# outside its outputs.
+# outside its outputs. The partition's flow builds against the first budgets, which are tighter
+# at every port (acl_lookup_budgets_first.tcl); sign-off and this constraint set use these.
 #
 #   group     first  measured, u_lookup0 to u_lookup3      rebudget
 #   key_in    0.60   0.470  0.435  0.410  0.460              0.55

@@ -13,7 +13,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-source [file join [file dirname [file normalize [info script]]] acl_lookup_budgets.tcl]
+# The rebudget, unless the including SDC names another budget file in ::acl_lookup_budget_file
+# (the partition's flow, which builds against the first budgets).
+if {[info exists ::acl_lookup_budget_file]} {
+  source $::acl_lookup_budget_file
+} else {
+  source [file join [file dirname [file normalize [info script]]] acl_lookup_budgets.tcl]
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set period [get_property [get_clocks clk] period]

@@ -4,6 +4,11 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # DERATES, DRIVERS, LOADS AND PORT BUDGETS
+# The flow builds against the first port budgets, which are tighter at every port than the
+# rebudget that sign-off uses. Built against the rebudget (run p05c), the placement came out
+# with key nets detouring across the compare channel at global route (setup -299.7 ps at
+# g_way[2].u_compare.match), where the first budgets' placement (run p04b) met timing.
+set ::acl_lookup_budget_file $::env(PROJECT_ROOT)/constraints/acl_lookup_budgets_first.tcl
 source $::env(PROJECT_ROOT)/constraints/acl_lookup_io.tcl
 
 # SCAN CONTROLS
