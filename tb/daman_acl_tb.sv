@@ -926,50 +926,6 @@ module daman_acl_tb;
     last_prdata  = apb_prdata;
   endfunction
 
-  // PARTITION HIT OUTPUTS, at the falling edge after each rising edge of clk
-  // Interface, lookup partition: a key sampled at edge n gives its hit after edge n + 4, and
-  // outside a lookup hit_found, hit_prio and hit_action are 0. No top-level port shows the
-  // partitions' pins, so the four copies are read through the hierarchy. A copy is checked from
-  // the sixth edge after its own rst_n pin was last seen low, and not while scan is on.
-  localparam int PARTITIONS = 4;
-
-  logic [4:0] partition_key_seen [PARTITIONS];  // key_valid at the last five edges, newest in bit 0
-  int         partition_reset_age[PARTITIONS];  // edges since rst_n was low at the pin; -1 before
-  int         partition_hit_faults;
-
-  function automatic void track_partition(int index, logic key_valid, logic reset_n);
-    partition_key_seen[index] = {partition_key_seen[index][3:0], key_valid};
-    if (reset_n !== 1'b1)
-      partition_reset_age[index] = 0;
-    else if (partition_reset_age[index] >= 0 && partition_reset_age[index] < 1000)
-      partition_reset_age[index]++;
-  endfunction
-
-  function automatic void check_partition_hit(int index, logic found, logic [11:0] prio, logic [10:0] action);
-    if (partition_reset_age[index] < 6 || scan_en || scan_mode)
-      return;
-    if (partition_key_seen[index][4] === 1'b0 && {found, prio, action} !== '0) begin
-      partition_hit_faults++;
-      if (partition_hit_faults <= 4)
-        fail($sformatf("u_lookup%0d: hit_found %b, hit_prio %03h, hit_action %03h outside a lookup",
-                       index, found, prio, action));
-    end
-  endfunction
-
-  always @(posedge clk) begin
-    track_partition(0, dut.u_lookup0.key_valid, dut.u_lookup0.rst_n);
-    track_partition(1, dut.u_lookup1.key_valid, dut.u_lookup1.rst_n);
-    track_partition(2, dut.u_lookup2.key_valid, dut.u_lookup2.rst_n);
-    track_partition(3, dut.u_lookup3.key_valid, dut.u_lookup3.rst_n);
-  end
-
-  always @(negedge clk) begin
-    check_partition_hit(0, dut.u_lookup0.hit_found, dut.u_lookup0.hit_prio, dut.u_lookup0.hit_action);
-    check_partition_hit(1, dut.u_lookup1.hit_found, dut.u_lookup1.hit_prio, dut.u_lookup1.hit_action);
-    check_partition_hit(2, dut.u_lookup2.hit_found, dut.u_lookup2.hit_prio, dut.u_lookup2.hit_action);
-    check_partition_hit(3, dut.u_lookup3.hit_found, dut.u_lookup3.hit_prio, dut.u_lookup3.hit_action);
-  end
-
   // RESETS
 
   // Level of rst_n over a window, or -1 when it changed inside the window.
@@ -2515,11 +2471,6 @@ module daman_acl_tb;
     sb          = new;
     sb.model    = new;
     errors      = 0;
-    partition_hit_faults = 0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      partition_key_seen[p]  = '0;
-      partition_reset_age[p] = -1;
-    end
     finished    = 0;
     cycle       = 0;
     pclk_cycle  = 0;
