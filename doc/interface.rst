@@ -11,7 +11,7 @@ testbench and the reference model.
 
 Notation: bit ranges are ``[msb:lsb]``; a cycle is one ``clk`` period
 (888.89 ps in functional mode); ``WAYS`` is the number of ways per bucket
-(8 in this build, 6 to 10 accepted).
+(10 in this build, 6 to 10 accepted).
 
 Top-level ports
 ---------------

@@ -65,3 +65,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains in the layout"
+
+# Partition bench at its ports. Signoff adds the design's RTL files and the macro model.
+[[extra_bench]]
+top = "acl_lookup_tb"
+files = ["tb/acl_lookup_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
