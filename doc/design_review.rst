@@ -137,3 +137,32 @@ their ``+test`` argument in ``designs/daman_acl.json``.
      - high
      - Macro origins are snapped to the M4 track grid.
      - partition routing run; floorplan check
+   * - R9
+     - The partition's fast timing view carries one clock-to-output arc a
+       pin, its latest, so the top read the hit outputs 17 ps (and the
+       whole crossing 28 ps) later than the partition's netlist does: hold
+       at the hit crossing read -14.2 ps on the views and -42.5 ps in flat
+       timing at FF (runs t05, c01).
+     - high
+     - The top's flow repairs the hit crossing with 30 ps more hold
+       uncertainty than the specification's; flat timing with both
+       netlists is the judge at FF.
+     - flat timing func fast; top sign-off ``slack``
+   * - R10
+     - The top's partition branches, tuned on placement estimates, came out
+       of routing with the west pair's registers 42 to 56 ps ahead of the
+       spine's hit registers at FF, where delay buffers gain more than the
+       register tree's wires: crossing skew 56.4 ps against 44.4 ps (run
+       c01).
+     - medium
+     - Each copy's branch carries a trim from flat timing of the routed top,
+       centring the key and hit skews at both corners.
+     - targets ``skew/*`` from flat timing
+   * - R11
+     - The testbench saw the partitions only through the top's ports, so a
+       partition whose hit outputs were non-zero outside a lookup
+       (``lookup_rank6`` stuck at 1) passed every test.
+     - medium
+     - The testbench checks each copy's hit outputs against the interface's
+       rule through the hierarchy.
+     - partition sign-off ``mutants`` (control mutants 20 of 20, run c02)

@@ -196,8 +196,11 @@ Clock
 ``clk`` enters at the south edge and runs up the spine centre. The partition
 clock pin sits in its pin group. The top's tree delivers each partition pin
 early by that partition's own insertion delay, so that key and hit registers
-on both sides of a crossing are balanced. Macro clock pins hang on the
-register tree, not on a separate macro tree.
+on both sides of a crossing are balanced. Each copy's branch carries a trim
+from flat timing of the routed top, since delay buffers, which make up most
+of the near pair's branches, gain more at the fast corner than the register
+tree's wires (runs c01, t06). Macro clock pins hang on the register tree, not
+on a separate macro tree.
 
 Budgets
 -------
@@ -210,8 +213,11 @@ hold, fast corner                          8 ps uncertainty, 5% OCV; SRAM inputs
 SRAM clock to ``rd_out``                   218 ps typical view, 240 ps with the 10% derate
 a spine crossing                           one full cycle, register to register
 partition ports, first set                 key and configuration inputs 60% of the period outside
-                                           (533 ps), hit outputs 60% outside; rebudgeted once from
-                                           flat timing
+                                           (533 ps), hit outputs 60% outside
+partition ports, rebudget                  from flat timing with extracted parasitics (run c02): key
+                                           inputs 55%, configuration inputs 50%, reset 30%, hit
+                                           outputs 30% outside, scan ports 60%; the partition's flow
+                                           still builds against the first set, which is tighter
 top ports                                  header in 400 ps, header out 355 ps, APB 5 ns, other ports
                                            50% of their clock
 static IR drop                             0.4% in the partition, 1.6% at the top, 2% together;

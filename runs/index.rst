@@ -227,3 +227,91 @@ setup, unless the record says otherwise.
      - not applicable
      - not applicable
      - c01_own_checks.rst
+   * - c02
+     - both
+     - cc55e40
+     - flat timing port shares on p04b and t05b; rebudget
+     - +24.0 (flat, func slow)
+     - 0
+     - not read
+     - not applicable
+     - not applicable
+     - not applicable
+     - c02_rebudget.rst
+   * - p05a
+     - acl_lookup
+     - 4219e75
+     - global route, stopped (nets over 50 um buffered)
+     - -97.1
+     - not read
+     - +21.6
+     - 0
+     - not routed
+     - +2.8% cells area
+     - p05_partition_rebudget.rst
+   * - p05b
+     - acl_lookup
+     - 17959b5
+     - global route, stopped (slew repair after hold repair)
+     - -18.6
+     - not read
+     - +18.8
+     - 0
+     - not routed
+     - not read
+     - p05_partition_rebudget.rst
+   * - p05c
+     - acl_lookup
+     - b3ed278
+     - global route, stopped (flow on the rebudget)
+     - -299.7
+     - -3,008
+     - not read
+     - 0
+     - not routed
+     - not read
+     - p05_partition_rebudget.rst
+   * - t06a
+     - daman_acl
+     - 4219e75
+     - global route on t05b's placement (trial)
+     - +10.0
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - not read
+     - t06_top_trims.rst
+   * - p05
+     - acl_lookup
+     - ccf0319
+     - sign-off of p04b's layout on the rebudget and the partition bench
+     - +22.0 (signoff, SS)
+     - 0
+     - +15.4 (signoff, FF)
+     - 0
+     - 0 beyond the stock rules
+     - 1,587.6 std cells
+     - p05_partition_rebudget.rst
+   * - t06b
+     - daman_acl
+     - ccf0319
+     - GDS, signoff without drc (drc in its own run)
+     - +34.5 (signoff, SS)
+     - 0
+     - +5.8 (signoff, FF)
+     - 0
+     - 0 (router; deck on 442 windows, none beyond the stock rules)
+     - 3,003.5 std cells
+     - t06_top_trims.rst
+   * - c03
+     - both
+     - ccf0319
+     - own checks on p05 and t06b
+     - +14.3 (flat, func slow)
+     - 0
+     - -16.1 (flat, func fast)
+     - not applicable
+     - not applicable
+     - not applicable
+     - c03_own_checks.rst

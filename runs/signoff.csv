@@ -17,16 +17,16 @@ acl_lookup,wire_length_um,273592
 daman_acl,bench_cycles,61895
 daman_acl,bench_latency_cycles,12
 daman_acl,bench_mlookups_per_s,1107.28
-daman_acl,cell_area_um2,2958.89
+daman_acl,cell_area_um2,3003.54
 daman_acl,core_area_um2,212340
 daman_acl,die_area_um2,216340
 daman_acl,excepted_endpoints,328
 daman_acl,exceptions,12
-daman_acl,hold_slack_ns,-0.014184
+daman_acl,hold_slack_ns,0.005848
 daman_acl,max_delays_ns,10.8889
 daman_acl,period_ns,0.88889
-daman_acl,power_mw,354.893
-daman_acl,setup_slack_ns,0.023611
+daman_acl,power_mw,354.923
+daman_acl,setup_slack_ns,0.034485
 daman_acl,synth_cells,12376
 daman_acl,timed_endpoints,16072
-daman_acl,wire_length_um,322595
+daman_acl,wire_length_um,323258

@@ -10,23 +10,27 @@ with a fixed latency of 12 cycles. It is built in ASAP7 as a top level
 
 ![routed top level](runs/images/daman_acl_route.png)
 
-The top level as routed (run t05): four partitions beside the spine, the
+The top level as routed (run t06b): four partitions beside the spine, the
 VLAN SRAMs in its south half and the action SRAM in its north half.
 
 **Status: not signed off.** Both levels are routed to GDS with 0 router
 violations and have had their sign-off runs. The partition's run ends
-SIGNOFF OPEN: 26 checks pass, with setup (+22.0 ps) and hold (+15.4 ps) met
-at every corner; nine slews over the limit and IR drop (0.581% against 0.4%)
-are open (run p04b). The top's run without the DRC deck passes setup
-(+23.6 ps), IR drop (0.659% against 1.6%), LVS, equivalence and the rest;
-hold misses by 14.2 ps at FF on 7 endpoints, one data slew and eight clock
-slews are over; its DRC run (the deck on 442 of the die's 2,208 windows,
-26 minutes) finds no marker beyond the rules that stock blocks break too
-(run t05). The RTL is frozen at commit 96fccbb,
-with the outlines of both levels (partition die 142.614 x 228.69 um, top die
-459.702 x 470.61 um; see the plan). Figures below are from commit 43d443b (top,
-run t05b) and f017bca (partition, run p04b, whose flow is unchanged since); the
-records are in `runs/`.
+SIGNOFF OPEN: 25 checks pass, with setup (+22.0 ps) and hold (+15.4 ps) met
+at every corner against the rebudgeted ports, and its own bench catching
+every control mutant; nine slews over the limit and IR drop (0.581% against
+0.4%) are open (run p05, on the layout of p04b). The top's run without the
+DRC deck passes setup (+34.5 ps), hold (+5.8 ps) at every corner, the clock
+slews, IR drop (0.672% against 1.6%), LVS, equivalence and the rest; two data
+slews (352 and 328 ps against 320 ps at SS) and the level check, which waits
+for the partition, are open (run t06b). The top's DRC run (the deck on 442
+of the die's 2,208 windows, in a run of its own) finds no marker beyond the
+rules that stock blocks break too. Flat timing across both levels with the
+partitions' netlists misses hold at FF by 16.1 ps at the hit crossing (run
+c03). The RTL is frozen at
+commit 96fccbb, with the outlines of both levels (partition die 142.614 x
+228.69 um, top die 459.702 x 470.61 um; see the plan). Figures below come
+from the flow, constraint and sign-off files of commit ccf0319 (runs p05,
+t06b and c03); the records are in `runs/`.
 
 ## Targets and results
 
@@ -34,55 +38,73 @@ records are in `runs/`.
 |---|---|---|---|
 | throughput | at least 1,107 M lookups/s | 1,107.3 M lookups/s | bench `workload`, sign-off `bench` |
 | latency | at most 14 cycles | 12 cycles | bench, every run |
-| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.0 ps; top +23.6 ps | sign-off p04b, t05b |
-| hold, every corner | slack at least 0 | partition +15.4 ps (FF); top -14.2 ps at FF (7 endpoints), met at SS and TT | sign-off p04b, t05b |
-| slew | at most 320 ps (data), 60 ps (clock) | partition 9 data pins over at SS (worst 473 ps); top 1 data pin (338 ps) and 8 clock pins at TT (80 ps) | sign-off p04b, t05b |
+| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.0 ps; top +34.5 ps; flat +14.3 ps | sign-off p05, t06b; flat timing c03 |
+| hold, every corner | slack at least 0 | partition +15.4 ps (FF); top +5.8 ps (FF); flat -16.1 ps at FF at the hit crossing (fails) | sign-off p05, t06b; flat timing c03 |
+| slew | at most 320 ps (data), 60 ps (clock) | partition 9 data pins over at SS (worst 473 ps); top 2 data pins over at SS (352 ps), clock pins at most 52.6 ps at TT | sign-off p05, t06b |
 | top port budgets | header in 400 ps, out 355 ps, APB 5 ns | constrained as limited; `sdc` and `constrained` pass | sign-off t05b |
-| partition constraints | one set for all four copies | one set, first budgets 60% outside; rebudget not done | `constraints/` |
-| partition utilization | 56% starting figure | 57.8% as routed (56.0% at floorplan) | sign-off p04b |
+| partition constraints | one set for all four copies, rebudgeted once from flat timing | one set; rebudgeted from flat timing: key 55%, configuration 50%, reset 30%, hit 30% outside (first budgets 60%) | `constraints/`, run c02 |
+| partition utilization | 56% starting figure | 57.8% as routed (56.0% at floorplan) | sign-off p04b, p05 |
 | partition outline | about 1.6:1, pins on the spine edge | 142.614 x 228.69 um (1.604:1), 203 of 203 pins on the east edge | floorplan check |
 | channels between partitions | at most 10 um | 8.91 um | floorplan check |
 | top outline | near square | 459.70 x 470.61 um (1.024:1) | floorplan check |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as configured; `routing` passes at both levels | sign-off |
-| static IR drop | 0.4% partition, 1.6% top | partition 0.581% (VDD), 0.516% (VSS); top 0.659% | sign-off p04b, t05b |
-| DRC, LVS | clean | partition: 0 beyond the stock rules, LVS clean; top: 0 beyond the stock rules on 442 sampled windows, LVS clean | sign-off p04b, t05b |
-| power | recorded | partition 81.9 mW; top with four partitions 354.9 mW | sign-off `power` |
-| cells | about 93,000 as placed (plan) | partition 12,406 placed; top 21,812 placed; 38,961 logic cells over all levels | sign-off p04b, t05b |
+| static IR drop | 0.4% partition, 1.6% top | partition 0.581% (VDD), 0.516% (VSS); top 0.672% (VDD) | sign-off p05, t06b |
+| DRC, LVS | clean | partition: 0 beyond the stock rules, LVS clean; top: 0 beyond the stock rules on 442 sampled windows, LVS clean | sign-off p05, t06b |
+| power | recorded | partition 81.9 mW; top with four partitions 354.9 mW | sign-off `power`, p05, t06b |
+| cells | about 93,000 as placed (plan) | partition 12,406 placed; top 21,812 placed; 38,961 logic cells over all levels | sign-off p04b, t05b (t06b is built on t05b's placement) |
 
 ## Open items
 
-- Top hold: -14.2 ps at FF on 7 endpoints, the partitions' hit outputs into
-  the spine's merge registers (run t05b); flat timing with extracted
-  parasitics reads -42.5 ps there (run c01). The top's tree places each
-  partition's clock pin early by the partition's slow-corner insertion delay
-  (166 ps); at the fast corner that is too much, and the hit crossing's skew
-  is 56.4 ps against 44.4 ps in u_lookup0. Not yet mended.
-- Top slews: one data pin at 338 ps (SS) and eight clock pins at 80 ps (TT)
-  over the limits (run t05b).
+- Partition slews: nine pins at SS (worst 473 ps), on long nets across the
+  compare channel that extract far above global route's estimate (run p05,
+  layout of p04b). Design repair after the hold buffers (p05b) and buffering
+  every net over 50 um (p05a) cost 40 and 107 ps of setup in that channel
+  and were taken back.
+- Partition IR drop: 0.581% against 0.4%. All 55 nodes over the limit lie at
+  the macro clock pin buffers at the compare channel's row ends, 3 to 4 um of
+  M1 and M2 rail from the nearest M5 strap pair. Moving the buffers beside a
+  strap made the clock nets, which route on M4 to M6, detour at global route
+  (100 to 470 ps late at the ways; run p05); denser M5 straps congest the
+  channel (p04a). Not mended.
+- Top data slews: header_rank[152] and [164] D pins at 352 and 328 ps at SS,
+  each a 164 um net from one BUFx3 that global route's estimate kept inside
+  the repair margin (run t06b).
+- Top level check: open while the partition's run is not a PASS.
 - Top DRC ran on a sample of 442 of the die's 2,208 windows, as the
   sign-off command draws them; the other windows were not checked.
-- Partition slews: nine pins at SS (worst 473 ps), on nets that detailed
-  routing made much longer than global route estimated (run p04b).
-- Partition IR drop: 0.581% against 0.4%, at the macro clock buffers in the
-  compare channel. Denser M5 straps congested the channel (p04a) and denser
-  M6 straps did not lower it (p04b); the cause is not found.
+- Flat timing at FF (run c03): the hit crossing misses hold by 16.1 ps in
+  u_lookup0 (11.1 ps in u_lookup1, 4.4 ps in u_lookup3), where the top's
+  sign-off on the partition views reads +5.8 ps; routing took 27 ps of the
+  30 ps that the flow added there. The other own checks pass: scan shift
+  through the partition's 4 chains and the top's 20, the four-state
+  simulation, flat timing at SS and in shift mode, and all 51 target checks,
+  the crossing skews at both corners among them.
+- The partition's flow builds against the first port budgets, which are
+  tighter at every port than the rebudget that sign-off and the delivered
+  constraint set use: built against the rebudget (p05c), its placement
+  spread the key nets, and the compare channel detoured them (setup
+  -299.7 ps at global route).
+- The top's tree trims each partition branch by a figure calibrated from
+  the routed t05b (flat timing of c01), not computed in the flow; a change of
+  the top's placement calls for new trims.
+- The top's flow repairs the hit crossing with 30 ps more hold than the
+  specification, because the partition's fast view carries only the latest
+  clock-to-output arc and reads that crossing 17 to 28 ps late; sign-off at
+  the top times the partitions by those views, flat timing by their netlists.
+- The partition's own bench (tb/acl_lookup_tb.sv) is an extra bench of its
+  sign-off: it catches the control mutant that the top's bench leaves
+  (lookup_rank6 stuck at 1), but sign-off does not count extra benches at a
+  release, where the control score would be 95%; CI's bench check runs only
+  the top's bench.
 - The ECO stage on the routed database (`flow/common/eco.tcl`) does not work
   with this router yet: its detailed route either starts at 379,244
   violations over the kept wires or routes the whole block again and loses
-  setup (runs p04c-e, t04b). It is kept out of `make signoff`.
-- The top's rows in runs/signoff.csv come from a recording run of t05b
-  with every check but drc (`--record`); the record check compares later
+  setup (runs p04c-e, t04b). It is kept out of `make signoff`. Its
+  incremental global route does not apply the flow's clock layers (M4 and
+  up), which may explain the lost setup; not tried.
+- The rows of runs/signoff.csv come from the recording runs of p05 and of
+  t06b (the top's with every check but drc); the record check compares later
   runs with them.
-- Own checks (run c01): scan shift through the partition's 4 chains and the top's 20, the four-state
-  simulation, flat timing at the slow corner and in shift mode, and 49
-  target checks pass; flat timing in func mode at the fast corner and the
-  crossing skew of u_lookup0 and u_lookup1 at the fast corner fail, as above.
-- The partition's port budgets have not been rebudgeted from flat timing.
-- One mutant of the partition survives (`lookup_rank6` stuck at 1): it only
-  makes the hit outputs non-zero in idle cycles, which the top ignores, and
-  the testbench sees the partition only through the top's ports. A
-  partition-level check of the rule that the hit outputs are 0 outside a
-  lookup would catch it; none exists yet.
 - Every open sign-off item stands in `signoff/pending` with its figure.
 - The locked planned sizes (`cells`) are 40,000 for the partition and 26,000
   for the top, twice the plan's estimates; the size check passes against
