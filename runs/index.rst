@@ -315,3 +315,14 @@ setup, unless the record says otherwise.
      - not applicable
      - not applicable
      - c03_own_checks.rst
+   * - t07
+     - daman_acl
+     - fdfe000 with 60 ps in flow.sdc
+     - GDS, signoff without drc (not adopted)
+     - +21.3 (signoff, SS)
+     - 0
+     - +4.8 (signoff); -11.5 (flat, func fast)
+     - 0
+     - 0 (router); deck not run
+     - 3,032.6 std cells
+     - t06_top_trims.rst

@@ -99,3 +99,30 @@ in its own folder::
          note: 403497 markers lie in 18 rules that stock blocks break too, and are not judged
 
 Image: runs/images/daman_acl_route.png (t06b).
+
+t07: 60 ps of hit-crossing hold in the flow (not adopted)
+---------------------------------------------------------
+
+t06b's flat timing read -16.1 ps of hold at FF at the hit crossing (run
+c03), so the flow's extra hold uncertainty there was raised from 30 to 60 ps
+and the top built again from t05b's placement (variant t07, 8 threads for
+the tree and routing stages). The tree stage inserted 7,353 hold buffers,
+global route read setup +7.0 ps and hold +20.0 ps, detailed routing ended
+with 0 violations, and the flow's final report read -23.6 ps at
+u_merge.prio[8] against its 68 ps (+36.4 ps against the specification's 8).
+
+Sign-off without drc: 26 passed, open electrical and levels; setup
++21.3 ps, hold +4.8 ps (SS) and +7.6 ps (FF), one data slew
+(header_rank[164]/D, 321.6 ps), clock slew at most 53.7 ps at TT, IR 0.667%.
+Own checks: targets 51 of 51; flat timing func slow +3.2 ps; func fast
+**-11.5 ps** (TNS -40.4 ps), now in u_lookup0 alone
+(u_lookup0/u_best.hit_prio[8] to u_merge.prio[8], which has no hold buffer:
+the flow's views read that path 56 ps later than the netlists do).
+
+Not adopted: its hold buffers on the other copies' hit paths lengthened the
+time outside the partitions' hit outputs to 0.301 to 0.333 of the period,
+over the rebudget's 0.30, and it still fails flat timing at FF. t06b stays
+the top's layout, and the flow's margin stays at 30 ps. Mending the hit
+crossing needs a fast view whose arcs are the earliest clock-to-output
+(write_timing_model writes the latest) or hold repair on flat timing of the
+routed top; neither was done.

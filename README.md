@@ -75,7 +75,12 @@ t06b and c03); the records are in `runs/`.
 - Flat timing at FF (run c03): the hit crossing misses hold by 16.1 ps in
   u_lookup0 (11.1 ps in u_lookup1, 4.4 ps in u_lookup3), where the top's
   sign-off on the partition views reads +5.8 ps; routing took 27 ps of the
-  30 ps that the flow added there. The other own checks pass: scan shift
+  30 ps that the flow added there. With 60 ps (run t07) flat timing still
+  read -11.5 ps in u_lookup0, and the hold buffers on the other copies'
+  hit paths took the time outside the hit outputs over the rebudget's 30%,
+  so t06b stays. The partition's fast view carries the latest
+  clock-to-output arc of each pin, which reads that crossing up to 56 ps
+  late. The other own checks pass: scan shift
   through the partition's 4 chains and the top's 20, the four-state
   simulation, flat timing at SS and in shift mode, and all 51 target checks,
   the crossing skews at both corners among them.
