@@ -52,6 +52,13 @@ check-flat-timing:
 	! MODE=func CORNER=slow OUT=$(CHECKS)/flat/stale PARTITION_NETLIST=$(CHECKS)/flat/stale/acl_lookup.v \
 		TOP_SPEF= PARTITION_SPEF= $(FLAT_TIMING) > $(CHECKS)/flat/stale/flat_timing.log 2>&1
 	grep -q "FAIL u_lookup0 is a black box" $(CHECKS)/flat/stale/flat_timing.log
+	mkdir -p $(CHECKS)/flat/unwired
+	sed -f tests/cases/unwired_hit_port.sed $(CHECK_PARTITION_SIGNOFF)/parasitics/FF.spef > $(CHECKS)/flat/unwired/acl_lookup.spef
+	! cmp -s $(CHECK_PARTITION_SIGNOFF)/parasitics/FF.spef $(CHECKS)/flat/unwired/acl_lookup.spef
+	! MODE=func CORNER=fast OUT=$(CHECKS)/flat/unwired PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+		TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/FF.spef PARTITION_SPEF=$(CHECKS)/flat/unwired/acl_lookup.spef \
+		$(FLAT_TIMING) > $(CHECKS)/flat/unwired/flat_timing.log 2>&1
+	grep -q "FAIL partition pin nets not stitched: FAIL .*no net for ports hit_action\[5\]" $(CHECKS)/flat/unwired/flat_timing.log
 	@status=0; \
 	for session in func/slow/SS func/fast/FF shift/slow/SS shift/fast/FF; do \
 	  set -- $$(echo $$session | tr / ' '); \

@@ -70,6 +70,18 @@ if {$top_spef eq "" && $partition_spef eq ""} {
   if {![read_spef [need $top_spef]]} {
     stop "SPEF $top_spef not read"
   }
+  # sta keeps one network for each top-level net, so a net through a partition pin keeps only
+  # the half read last. The stitched nets carry both halves and are read after the rest.
+  set stitched $out_dir/stitched.spef
+  file delete $stitched
+  if {[catch {exec python3 $root/scripts/stitch_spef.py --unwired scan_mode $top_spef $partition_spef \
+                 $stitched {*}$copies} message]} {
+    stop "partition pin nets not stitched: $message"
+  }
+  puts [lindex [split $message \n] 0]
+  if {![read_spef [need $stitched]]} {
+    stop "SPEF $stitched not read"
+  }
   set parasitics "extracted"
 }
 
