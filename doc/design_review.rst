@@ -146,7 +146,9 @@ their ``+test`` argument in ``designs/daman_acl.json``.
      - high
      - The top's flow repairs the hit crossing with 30 ps more hold
        uncertainty than the specification's; flat timing with both
-       netlists is the judge at FF.
+       netlists is the judge at FF. Most of the difference was flat
+       timing's own (R12): with the nets joined, the views read the
+       crossing 5 ps late (run c04).
      - flat timing func fast; top sign-off ``slack``
    * - R10
      - The top's partition branches, tuned on placement estimates, came out
@@ -163,6 +165,18 @@ their ``+test`` argument in ``designs/daman_acl.json``.
        partition whose hit outputs were non-zero outside a lookup
        (``lookup_rank6`` stuck at 1) passed every test.
      - medium
-     - The testbench checks each copy's hit outputs against the interface's
-       rule through the hierarchy.
-     - partition sign-off ``mutants`` (control mutants 20 of 20, run c02)
+     - A partition testbench (tb/acl_lookup_tb.sv) checks the hit outputs
+       at the partition's own ports against the interface's rule; sign-off
+       refused a check that reaches into the top's hierarchy.
+     - partition sign-off ``mutants`` (control mutants 20 of 20, runs c02, p05)
+   * - R12
+     - Flat timing kept one half of every net through a partition pin:
+       sta holds one parasitic network for each top-level net, so the
+       partition's SPEF and the top's overwrote each other there. The hit
+       crossing read -16.1 ps of hold at FF (run c03) where the joined nets
+       read +8.0 ps, and the partitions' clocks read 7 to 11 ps early.
+     - high
+     - Flat timing joins both halves of those nets (scripts/stitch_spef.py)
+       and reads them last; the reset and hit budgets were set again from
+       the joined nets.
+     - flat timing, and its bad input with one port net taken out (run c04)

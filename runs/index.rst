@@ -326,3 +326,25 @@ setup, unless the record says otherwise.
      - 0 (router); deck not run
      - 3,032.6 std cells
      - t06_top_trims.rst
+   * - p06
+     - acl_lookup
+     - 7811467 with M5 offset 2.93 um
+     - global route, stopped in hold repair
+     - -76.2 (global route, after repair)
+     - -752.8
+     - -143.9 (before repair)
+     - 21 extra iterations
+     - not routed
+     - not read
+     - p06_partition_straps.rst
+   * - c04
+     - both
+     - 356ceb5
+     - own checks on p05 and t06b, nets through the partition pins joined
+     - +10.2 (flat, func slow)
+     - 0
+     - +5.8 (flat, func fast)
+     - not applicable
+     - not applicable
+     - not applicable
+     - c04_flat_joined_nets.rst

@@ -20,13 +20,13 @@ sdc = ["constraints/acl_lookup_func.sdc"]
 name = "shift"
 sdc = ["constraints/acl_lookup_shift.sdc"]
 
-# Port budgets, rebudgeted once from flat timing (constraints: the partition's port budgets;
-# run c02): the share of the period outside at each port group, which the SDC's -max must
+# Port budgets, rebudgeted from flat timing (constraints: the partition's port budgets;
+# runs c02 and c04): the share of the period outside at each port group, which the SDC's -max must
 # reach. "*" holds the smallest share and the named groups tighten it.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_pct = [0.0, 35.0]
+output_pct = [0.0, 35.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 against = "mean"

@@ -20,12 +20,12 @@ set_false_path -setup -from $scan_controls
 set_input_delay {*}$clk_outside -min -30 $header_inputs
 
 # HIT CROSSING HOLD
-# The partition's fast view carries one clock-to-output arc a pin, its latest, so timed on the
-# views the hit outputs reach the spine's hit registers later than they do in the partition's
-# own netlist: sign-off read -14.2 ps of hold at FF at u_merge.action[8] of run t05 where flat
-# timing with both netlists read -42.5 ps (u_lookup0/hit_action[8]: 158.4 ps from the clock pin
-# on the view, 141 ps in the netlist). The flow repairs the hit crossing as if its hold check
-# were 30 ps tighter than the specification's; sign-off and flat timing keep the 8 ps.
+# The flow repairs the hit crossing as if its hold check were 30 ps tighter than the
+# specification's; sign-off and flat timing keep the 8 ps. The margin was set while flat timing
+# kept only one half of each net through a partition pin and read this crossing up to 30 ps
+# early (runs c01 to c03). With both halves joined (run c04), flat timing at FF reads this
+# crossing 5 ps tighter than sign-off on the partition's views, and the margin stays in the
+# flow that built the routed top.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set hit_capture [get_fanout -from [get_pins {u_lookup*/hit_*}] -endpoints_only -only_cells]
   set hit_capture_clocks [get_pins -of_objects $hit_capture -filter "is_clock"]
