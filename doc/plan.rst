@@ -172,7 +172,10 @@ are on the spine-facing edge (east in R0), grouped at its middle, so the two
 mirrored copies present their pins to the spine.
 
 Power runs on M1 and M2 rails with M5 and M6 straps, and the power pins are
-the M6 straps. The partition routes on M2 to M6.
+the M6 straps. Short M3 ladders over the end caps of the row ends that face
+a macro, and beside each macro clock trunk buffer, join the rails of
+neighbouring rows where the macro clock buffers draw their current (run
+p08c). The partition routes on M2 to M6.
 
 Top
 ~~~

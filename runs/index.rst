@@ -348,3 +348,47 @@ setup, unless the record says otherwise.
      - not applicable
      - not applicable
      - c04_flat_joined_nets.rst
+   * - p07
+     - acl_lookup
+     - d1882a0 with halo and trunk ladders
+     - global route, stopped
+     - -282.3 (global route)
+     - not read
+     - not read
+     - 21 extra iterations
+     - not routed
+     - not read
+     - p07_partition_ladders.rst
+   * - p08a
+     - acl_lookup
+     - d1882a0 without ladders
+     - global route
+     - +16.5 (global route)
+     - 0
+     - not read
+     - 15 extra iterations
+     - not routed
+     - not read
+     - p07_partition_ladders.rst
+   * - p08b
+     - acl_lookup
+     - d1882a0 with halo ladders
+     - global route, stopped
+     - -35.7 (after timing repair)
+     - -773.2
+     - not read
+     - 19 extra iterations
+     - not routed
+     - not read
+     - p07_partition_ladders.rst
+   * - p08c
+     - acl_lookup
+     - 6d20718
+     - GDS; sign-off not run
+     - +21.5 (flow, routed)
+     - 0
+     - not read
+     - 27 extra iterations
+     - 0 (router)
+     - not read
+     - p07_partition_ladders.rst
