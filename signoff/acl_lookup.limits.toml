@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 32614.0
+max = 32614.8

@@ -62,3 +62,8 @@ min = 1107.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+min = 216339.9
+max = 216340.8
