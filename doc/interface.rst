@@ -48,7 +48,9 @@ port              dir    width    function
 and ``scan_en`` must be low in functional operation. Scan chains 0 to 3
 belong to the top level (chain 0 is the ``pclk`` domain, chains 1 to 3 the
 ``clk`` domain). Chains ``4 + 4p`` to ``7 + 4p`` belong to partition
-``u_lookup<p>``.
+``u_lookup<p>``. The chains are stitched in the layout, so in the RTL
+``scan_in`` is not read and ``scan_out`` is 0. A chain's length and
+inversion are those of the layout (integration notes).
 
 Header vector
 -------------
@@ -201,11 +203,11 @@ address        name      access  fields (reset value)
 =============  ========  ======  ========================================================
 0x000          CTRL      RW      [0] ENABLE (0)
 0x004          DEFAULT   RW      [10:0] DEFAULT_ACTION (0)
-0x008          STATUS    RW      [0] CORE_RESET_SEEN, write 1 to clear; [1] CORE_IN_RESET,
-                                 read only. Served in the ``pclk`` domain.
+0x008          STATUS    RW      [0] CORE_RESET_SEEN (0), sticky, write 1 to clear;
+                                 [1] CORE_IN_RESET, read only. Served in the ``pclk`` domain.
 0x00C          COMMIT    WO      [11:0] ROW, [15:12] MACRO, [17:16] PARTITION, [19:18] TABLE
-0x010          INFO      RO      [3:0] WAYS
-0x020 + 4i     STAGE(i)  WO      staging word i, i = 0 to 7 (bits [32i+31:32i] of 256)
+0x010          INFO      RO      [3:0] WAYS (10)
+0x020 + 4i     STAGE(i)  WO      staging word i, i = 0 to 7, bits [32i+31:32i] of 256 (0)
 0x040 + 8p     BSEL_LO   WO      partition p: [6:0] SEL0, [14:8] SEL1, [22:16] SEL2,
                                  [30:24] SEL3 (reset: 0, 1, 2, 3)
 0x044 + 8p     BSEL_HI   WO      partition p: [6:0] SEL4, [14:8] SEL5 (reset: 4, 5)
@@ -214,7 +216,11 @@ address        name      access  fields (reset value)
 =============  ========  ======  ========================================================
 
 Registers marked WO read as 0 without error. The staging words and bucket
-selects are kept in the partitions, which have no read path. An access to any
+selects are kept in the partitions, which have no read path. CORE_RESET_SEEN
+is set, and reads 1, in every ``pclk`` cycle in which the core reset is seen
+in the ``pclk`` domain, and CORE_IN_RESET reads 1 in those cycles. A write of 1
+to bit 0 clears CORE_RESET_SEEN unless the core reset is seen in the same
+cycle; writes to bit 1 and to bits [31:2] are ignored. An access to any
 other address, a write to INFO, or a COMMIT with TABLE 3, or with TABLE 0 and
 a MACRO that is neither below WAYS nor 15, ends with PSLVERR and has no
 effect.
@@ -265,16 +271,23 @@ these only while no traffic depends on them.
 APB transfers
 -------------
 
-The slave follows APB with wait states. An access starts when ``apb_psel`` is
-high and the slave is idle, is held in ``pclk`` registers and is passed to the
-``clk`` domain by a toggle through a two-flop synchronizer. The register block
-performs it and answers by a second toggle. ``apb_pready`` rises in the access
-phase once the answer is back, with ``apb_prdata`` and ``apb_pslverr``.
-``apb_prdata`` is valid only when a read completes without error; otherwise
-it holds its previous value. A
-register access takes about 3 to 4 ``pclk`` cycles. STATUS is answered in
-the ``pclk`` domain in the first access-phase cycle. One access is in flight
-at a time.
+The slave follows APB with wait states. It takes an access in the setup
+phase: at the first ``pclk`` edge at which ``apb_psel`` is high and the slave
+is idle, it registers ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` and
+passes the access to the ``clk`` domain by a toggle through a two-flop
+synchronizer. The register block performs it and answers by a second
+toggle. ``apb_pready`` rises in the access phase once the answer is back,
+together with ``apb_prdata`` and ``apb_pslverr``, and falls at the edge at
+which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are all high. The next
+access can be taken at the following edge. A register access takes about 3
+to 4 ``pclk`` cycles. STATUS is answered in the ``pclk`` domain without a
+wait state, so ``apb_pready`` is high in the first access-phase cycle, and a
+STATUS access never ends with PSLVERR. One access is in flight at a time.
+
+``apb_prdata`` changes only when a read completes without error (with
+STATUS or with the register's value), and otherwise holds its previous
+value, which is 0 after the APB reset. ``apb_pready`` and ``apb_pslverr``
+are 0 after the APB reset.
 
 Resets
 ------
@@ -330,16 +343,23 @@ requests that meet                                outcome
 ================================================  =============================================
 header and write slot on one table entry          the slot is ordered in the header stream:
                                                   headers ahead see the old entry, behind the new
+header and write slot in one cycle                not possible: the slot takes a cycle with
+                                                  ``in_valid`` low
 COMMIT armed and ``in_valid`` high for long       the COMMIT waits; upstream guarantees one idle
                                                   cycle in 64
+two COMMITs to one table entry                    written in APB order: the second is taken only
+                                                  after the first has completed
 CTRL.ENABLE write and headers in flight           per-header: each header sees the value at entry
 DEFAULT, RANGE, RCTRL or BSEL write and headers   headers entering after the access completed see
 in flight                                         the new value; headers in flight see either
 staging word write and a COMMIT                   not possible: the bus is held in the COMMIT
-two APB accesses                                  not possible: one at a time
+two APB accesses, two register writes             not possible: one access at a time
 core reset and an APB access                      the access ends with PSLVERR, no effect
+STATUS clear and core reset in one ``pclk``       CORE_RESET_SEEN stays 1
+cycle
 APB reset and a pending COMMIT                    cancelled if not yet issued, else written
                                                   without response
+core reset and APB reset together                 the effects of both; the order is free
 equal priorities, two ways of one partition       lowest way wins
 equal priorities, two partitions                  lowest partition wins
 ================================================  =============================================
@@ -368,14 +388,55 @@ port             dir    width    function
 ``hit_prio``     out    12       priority of the best way, 0 without a hit
 ``hit_action``   out    11       action of the best way, 0 without a hit
 ``scan_en``      in     1        scan shift enable
-``scan_mode``    in     1        scan test mode
+``scan_mode``    in     1        scan test mode, not read inside the partition
 ``scan_in``      in     4        scan chain inputs
-``scan_out``     out    4        scan chain outputs
+``scan_out``     out    4        scan chain outputs, 0 in the RTL
 ===============  =====  =======  ============================================
 
 The top raises ``cfg_valid`` on all four partitions for a staging word and on
 the addressed partition alone for BSEL_LO and BSEL_HI. ``key_write`` is raised
 on the target partition alone, with ``key_valid`` low. Outside a lookup,
-``hit_found``, ``hit_prio`` and ``hit_action`` are 0. ``rst_n`` clears the
-hit registers, the pipeline valid bits, the staging words and the bucket
-selects.
+``hit_found``, ``hit_prio`` and ``hit_action`` are 0.
+
+Edge n below is the rising edge of ``clk`` that samples an input:
+
+- A key with ``key_valid`` at edge n gives its hit after edge n + 4.
+- A configuration word with ``cfg_valid`` at edge n is in its staging word
+  or bucket select after edge n + 1. ``cfg_addr`` 10 to 15 has no effect.
+- A write slot with ``key_write`` at edge n writes the staging words as
+  they stand after edge n + 1, so it takes every configuration word sampled
+  at edge n or before and none sampled later. A slot whose macro number
+  (``key_data[11:8]``) is neither below WAYS nor 15 writes nothing.
+- A key at edge n is indexed with the bucket selects as they stand after
+  edge n: a BSEL word at the same edge is not yet used.
+- A key at an edge after a write slot reads the new entry, and a key at an
+  earlier edge the old one.
+
+``rst_n`` is registered at the pin, and every other register is cleared at
+the edge after it has been sampled low, so one cycle low is enough. With f
+the first edge at which ``rst_n`` is sampled low:
+
+- keys sampled before edge f - 3 give their hits as usual, and keys sampled
+  from edge f - 3 on give none;
+- ``hit_*`` is 0 from edge f + 1 until the first key after reset gives its
+  hit;
+- the hit registers, the pipeline valid bits, the staging words (0) and the
+  bucket selects (0 to 5) are cleared, and the tables are kept;
+- inputs sampled from edge f on are ignored up to and including the first
+  edge at which ``rst_n`` is sampled high, and are accepted from the second.
+
+In the chip, the partitions' ``rst_n`` is the top's registered copy of its
+synchronized core reset, so it falls and rises one cycle after the core
+reset.
+
+================================================  =============================================
+requests that meet at the partition pins          outcome
+================================================  =============================================
+``key_valid`` and ``key_write`` at one edge       not allowed, and the top never does it: the
+                                                  write is performed and that key's hit is
+                                                  undefined
+configuration word and write slot                 a word at the slot's edge or before is written,
+                                                  a later one is not
+BSEL word and key at one edge                     the key uses the old select
+write slot and key in one bucket                  ordered by edge: later keys see the new entry
+================================================  =============================================

@@ -3,12 +3,13 @@ Daman-ACL implementation plan
 
 Daman-ACL is the egress VLAN and ACL classification stage of one 640 Gb/s
 egress pipeline of a 5.12 Tb/s switch. It takes one 192-bit header vector per
-cycle at 1.125 GHz (888.89 ps), translates its VLAN, classifies it against up
-to 2,048 ternary rules and applies the winning action, with a fixed latency of
+cycle at 1.125 GHz (888.89 ps), translates its VLAN, classifies it against
+2,560 ternary rules and applies the winning action, with a fixed latency of
 12 cycles. It is built in ASAP7 as a top level (``daman_acl``) that holds four
 placed copies of one hardened lookup partition (``acl_lookup``). What is seen
-at the ports and registers is specified in the interface document; this plan
-gives the structure, the floorplan, the clocking and the budgets.
+at the ports and registers is specified in the interface document, and how
+the block goes into the chip in the integration notes. This plan gives the
+structure, the floorplan, the clocking and the budgets.
 
 Levels
 ------
@@ -87,7 +88,8 @@ way priority row                fakeram7_64x256     1 per        per way 12-bit 
 
 WAYS is 10, giving 47 macros and 2,560 rules. The plan started at 8 ways
 (39 macros); the first synthesis came out far below the planned cell count,
-and 10 ways is the accepted value nearest the planned size (run r01). The bucket organisation follows
+and 10 ways is the accepted value nearest the planned size (run r01, see
+Size below). The bucket organisation follows
 the set-associative lookup of the SRAM and Caches chapter (section on
 set-associative mapping): the bucket index selects a set, and every way of
 that set is compared in parallel. Each macro sits behind a wrapper
@@ -219,26 +221,84 @@ setup, slow corner (SS, 0.63 V, 100 C)     888.89 ps less 27 ps uncertainty, 5% 
 hold, fast corner                          8 ps uncertainty, 5% OCV; SRAM inputs need 50 ps of hold
 SRAM clock to ``rd_out``                   218 ps typical view, 240 ps with the 10% derate
 a spine crossing                           one full cycle, register to register
-partition ports, first set                 key and configuration inputs 60% of the period outside
-                                           (533 ps), hit outputs 60% outside
-partition ports, rebudget                  from flat timing with extracted parasitics (run c02): key
-                                           inputs 55%, configuration inputs 50%, reset 30%, hit
-                                           outputs 30% outside, scan ports 60%; the partition's flow
-                                           still builds against the first set, which is tighter
+partition ports, first set                 60% of the period outside (533 ps) at every group: key,
+                                           configuration and reset inputs, hit outputs, scan ports
+partition ports, in force                  key inputs 55%, configuration inputs 50%, reset 35%, hit
+                                           outputs 35% outside, scan ports 60%, rebudgeted from flat
+                                           timing with extracted parasitics (runs c02 and c04)
 top ports                                  header in 400 ps, header out 355 ps, APB 5 ns, other ports
                                            50% of their clock
 static IR drop                             0.4% in the partition, 1.6% at the top, 2% together;
                                            macros 4 mW (64x256) and 3 mW (2048x39)
 Vt                                         LVT first (flops and clock tree), SLVT only by repair, at most
                                            25% of cells, aim at 15%
-cells                                      planned at about 20,000 per partition and 13,000 at the top
-                                           (93,000 as placed); measured sizes replace the estimate
-                                           in the runs records
+cells                                      12,364 per partition, 23,573 at the top, 73,029 as placed
+                                           over all levels, 47 macros (run c05); see Size
 =========================================  ==============================================================
+
+The partition budgets in force are those of
+``constraints/acl_lookup_budgets.tcl``. The sign-off modes read them through
+``constraints/acl_lookup_func.sdc`` and ``acl_lookup_shift.sdc``, and they
+are the delivered constraint set. Each budget is the largest share of the
+four copies with 0.05 added, rounded up to the next 0.05. Run c02 set them
+first, but it read each net through a partition pin with only one of its two
+halves of wire. Run c04 read the joined nets and raised reset and hit from
+30% to 35%, while key and configuration stayed at 55% and 50%.
+
+The partition's flow does not read that file. ``flow/acl_lookup/flow.sdc``
+sets ``::acl_lookup_budget_file`` to
+``constraints/acl_lookup_budgets_first.tcl`` before it sources
+``acl_lookup_io.tcl``, so the layout is built against the first budgets
+(60% everywhere), which are tighter at every port. Built against the
+rebudget (run p05c), timing-driven placement weighed the key nets less and
+spread them, and the compare channel detoured them: setup read -299.7 ps at
+global route, where the placement on the first budgets (p04b) met timing.
+
+Flat timing of the routed levels of p08e and t08 (run c05) meets setup and
+hold in all four copies. It reads more time outside than this set at some
+key, configuration and reset ports, though. The integration notes give the
+figures.
 
 The IR split follows review finding DR6: a partition draws about 55 mW in
 0.028 mm2 (2 W/mm2), so the top's share needs the 40 um bump pitch over the
 partitions.
+
+Size
+----
+
+The statement of work estimated about 93,000 cells and 39 macros as placed
+at 8 ways: about 20,000 cells in each of the four partitions and 13,000 at
+the top. The planned size is now the measured one, at WAYS = 10, the top of
+the accepted range. Cells are placed cells without taps and fillers.
+
+==================================  ====================  =======================  ==========
+item                                estimate, 8 ways      measured, 10 ways        run
+==================================  ====================  =======================  ==========
+macros per partition                9                     11                       c05
+macros as placed                    39                    47                       c05
+cells per partition                 about 20,000          12,364                   c05 (p08e)
+cells at the top                    about 13,000          23,573                   c05 (t08)
+cells as placed over all levels     about 93,000          73,029                   c05
+==================================  ====================  =======================  ==========
+
+The macro count follows from the organisation: one 64x256 macro per way
+and one priority macro in each partition, and three 2048x39 macros at the
+top, 4 x (WAYS + 1) + 3. It was 39 at 8 ways and is 47 at 10.
+
+The partition's estimate counted hold buffers, scan and repair at a rate
+that the netlist does not reach (run r01). The 128-bit compare of one way
+maps to about 130 XNOR cells and a 43-cell OR tree. At 8 ways the first
+synthesis gave 6,664 cells (889 um2) against 20,000, and 982 flops against
+about 800. With 10 ways the routed partition has 12,364 cells.
+
+The estimate for the top (13,000) came without a derivation. The measured top has
+23,573 cells. Its clock-tree stage inserted 7,087 hold buffers, placement
+repair 1,023 buffers and repair at global route 389 (run t08). Every scan
+link at the top is a bare wire with a hold check (runs t01, t05).
+
+WAYS was raised to 10 after r01 because it is the accepted value nearest
+the planned size. Every cell serves the function, and nothing is added to
+reach the estimate.
 
 Risks
 -----

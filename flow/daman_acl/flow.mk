@@ -55,7 +55,8 @@ daman_acl-abstract: $(DAMAN_ACL_ABSTRACT)/acl_lookup.lef
 
 # The partition's insertion delay behind its clk pin, for DAMAN_ACL_PARTITION_INSERTION.
 daman_acl-insertion: $(DAMAN_ACL_ABSTRACT)/acl_lookup.lef
-	PARTITION_DB=$(DAMAN_ACL_ABSTRACT)/$(DAMAN_ACL_PARTITION_STAGE).odb \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		PARTITION_DB=$(DAMAN_ACL_ABSTRACT)/$(DAMAN_ACL_PARTITION_STAGE).odb \
 		PARTITION_SDC=$(DAMAN_ACL_ABSTRACT)/$(DAMAN_ACL_PARTITION_STAGE).sdc \
 		openroad -no_init -exit $(DAMAN_ACL_DIR)/partition_insertion.tcl
 

@@ -1,5 +1,5 @@
 # SLOW CORNER LIBRARIES
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_SS_nldm_*.lib*]] {
   if {[string match *FAKE* $file] || [string match *SRAM* $file]} continue
   read_liberty $file
@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(PARTITION_SPEF)]} {
   read_spef $::env(PARTITION_SPEF)
 } else {
-  source /opt/orfs/flow/platforms/asap7/setRC.tcl
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 report_worst_slack -max
