@@ -7,6 +7,7 @@ CI_ABSTRACT := build/flow/daman_acl/abstract/results/asap7/acl_lookup/base
 include flow/acl_lookup/flow.mk
 include flow/daman_acl/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: test test-function test-early test-floorplan signoff
 
@@ -14,8 +15,8 @@ include scripts/checks.mk
 test: test-function test-early test-floorplan
 
 test-function:
-	signoff run signoff/acl_lookup.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/acl_lookup.function
-	signoff run signoff/daman_acl.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/daman_acl.function
+	signoff run signoff/acl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/acl_lookup.function
+	signoff run signoff/daman_acl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/daman_acl.function
 
 # The top's synthesis takes the partition's ports and arcs from an abstract of the legalized
 # placement, the first stage that writes its own SDC.
