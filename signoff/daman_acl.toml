@@ -64,8 +64,9 @@ from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous APB reset; u_apb_reset takes both edges into pclk before any other register sees it"
 
-# The crossing check does not search the shift mode, which only shifts scan chains: the shift
-# SDC holds both resets inactive by case analysis.
+# The reset crossings are searched in the functional mode only. The shift mode only shifts
+# scan chains, with both resets held inactive by the tester; its SDC keeps the resets' bounds
+# from the common port file (set_max_delay and no hold check).
 
 [[crossing]]
 scheme = "synchroniser"
