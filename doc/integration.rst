@@ -30,8 +30,8 @@ The top's seven macros are the four partitions and the three SRAMs. Cells
 are placed cells without taps and fillers. The top's bench measures
 1,107.3 M lookups/s and 12 cycles of latency (sign-off run t08).
 
-The block is not signed off. The partition's run p08e ends SIGNOFF OPEN and
-the top's run t08 ends SIGNOFF PARTIAL. Known limits below lists what is
+The block is not signed off. In the clean run s01 of release 1.0 the
+partition ends SIGNOFF OPEN and the top SIGNOFF FAIL. Known limits below lists what is
 open.
 
 Outline, pins and orientation
@@ -372,27 +372,34 @@ Estimates
 Known limits
 ------------
 
-- Partition slews: three pins over the 320 ps limit at SS (worst
-  ``wire8468/A`` at 395.3 ps), on nets from the port strip across the way
-  columns into the compare channel (run p08e).
-- Top clock skew at the ports: the ``clk`` port registers spread 56.1 ps
-  from their mean at SS against 44.4 ps, 28 of 392 over (run t08). A branch
-  buffer for far leaf groups did not reduce it (t09).
-- Top level check: open while the partition's run is not a PASS (t08).
+Release 1.0 comes from the clean run s01 (``make signoff`` from an empty
+build), which is not signed off. Its misses:
+
+- Partition slews: four pins over the 320 ps limit at SS (worst
+  ``wire8468/A`` at 395.2 ps), on nets from the port strip across the way
+  columns into the compare channel. The ECO stage (``make acl_lookup-eco``)
+  clears the three slews of p08e with setup +22.3 ps and hold +19.2 ps
+  (run p10); it is not yet part of ``make signoff``.
+- Top hold at SS: two action SRAM address inputs miss by up to 5.1 ps, on
+  paths that sign-off marks as estimates (typical-only SRAM view).
+- Partition crossings: in s01 the branch trims leave u_lookup1's key and hit
+  crossings (56.4 and -68.1 ps) and u_lookup3's hit crossing (-48.9 ps)
+  outside the 44.4 ps bound at SS, and flat setup misses by 12.9 ps on
+  ``in_valid`` into a clock gate. The trims come from flat timing of
+  earlier placements (c01, c04) and do not carry over to a new placement.
+- Scan: chain 1 of the top comes out one bit short in simulation (1,125 of
+  1,126 flops), not yet traced.
+- Top level check: open while the partition's run is not a PASS.
 - Top DRC: the deck ran on 442 of the die's 2,208 windows, as sign-off draws
   them, and found nothing beyond the rules that stock blocks break too. The
-  other windows were not checked (t08).
+  other windows were not checked.
+- Port skew: met in s01 (27.6 ps), missed on t08's placement (56.1 ps); it
+  depends on the top's placement (run t10).
 - Partition budgets: the t08 top spends more time outside than the
   constraint set at key, configuration and reset inputs (run c05, above).
 - The partition's flow builds against the first budgets, not the ones
   delivered (run p05c).
-- The top's tree trims come from flat timing (c01, c04). A new placement of
-  the top needs new trims.
 - The top's flow repairs the hit crossing with 30 ps more hold than the
   specification's, a margin set on the flawed flat reading of c03. The
-  crossing reads +11.8 ps flat (c05).
-- ECO stage: ``flow/common/eco.tcl`` does not work with this router yet.
-  Its detailed route either starts at 379,244 violations or routes the whole
-  block again and loses setup (runs p04c to p04e, t04b), so it is kept out
-  of ``make signoff``. The partition's ladder trim is a separate hook after
-  detailed route that touches no signal wire (p08e).
+  crossing reads +11.8 ps flat (c05). The partition's ladder trim is a
+  separate hook after detailed route that touches no signal wire (p08e).

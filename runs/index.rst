@@ -458,3 +458,47 @@ setup, unless the record says otherwise.
      - not applicable
      - not applicable
      - c05_flat_boundary_slews.rst
+   * - t10
+     - daman_acl
+     - 0e51f19 with a port register balance after the tree (not committed)
+     - global route; detailed route killed for memory
+     - +8.3 (flow, global route)
+     - 0
+     - +20.0 (flow, global route)
+     - 0
+     - not routed
+     - not read
+     - t10_port_balance.rst
+   * - p10
+     - acl_lookup
+     - 7290d00 with the mended ECO stage (eco1 to eco3 on p08e)
+     - ECO on the routed database, rerouting the touched nets
+     - +22.3 (sign-off, SS)
+     - 0
+     - +19.2 (sign-off, FF)
+     - not applicable
+     - 0 (router)
+     - not read
+     - p10_partition_eco.rst
+   * - s01
+     - acl_lookup
+     - 0e51f19 (make signoff from a clean checkout); 7290d00 for --record and --release
+     - GDS; sign-off OPEN (open: 4 slews)
+     - +15.3 (sign-off, SS)
+     - 0
+     - +20.3 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 18,822 (58%)
+     - s01_clean_signoff.rst
+   * - s01
+     - daman_acl
+     - 0e51f19 (make signoff from a clean checkout); 7290d00 for --record and --release
+     - GDS; sign-off FAIL (hold -5.1 ps at SS; open: levels)
+     - +28.8 (sign-off, SS)
+     - 0
+     - -5.1 (sign-off, SS)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 144,025 (68%)
+     - s01_clean_signoff.rst

@@ -3,7 +3,8 @@ design = "designs/acl_lookup.json"
 patience = 2
 
 # The flow's variant that holds the final layout: "base" straight from the flow; "eco" after
-# the ECO stage on the routed database, which does not yet improve the layout (runs p04c-e).
+# the ECO stage on the routed database (make acl_lookup-eco, run p10), not yet part of make
+# signoff.
 [vars]
 variant = "base"
 

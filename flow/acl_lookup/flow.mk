@@ -54,20 +54,21 @@ acl_lookup-route-image:
 # ECO
 # A scripted stage on the routed database (flow/common/eco.tcl): the base variant's final
 # database goes into the eco variant, whose final report, SPEF and GDS the flow then writes.
-# Sign-off and the abstract read the base variant.
-# Not part of 'make signoff': with this router the ECO's detailed route either starts at
-# 379,244 violations (only the touched nets' wires destroyed, with or without the other nets'
-# guides) or routes the whole block again and loses setup (partition -79.9 ps, top -279 ps
-# from +18 and +21.5 ps), runs p04c to p04e and t04b.
+# It is timed on the parasitics that the base variant's sign-off run extracted, so that run
+# comes first. Sign-off and the abstract read the base variant unless told otherwise.
 ACL_LOOKUP_ECO_RESULTS := $(ACL_LOOKUP_WORK)/results/asap7/acl_lookup/eco
+ACL_LOOKUP_ECO_SPEF := $(ACL_LOOKUP_ROOT)/build/signoff/acl_lookup/parasitics
 ACL_LOOKUP_ECO_MARGINS ?= ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5
 
 acl_lookup-eco:
+	test -s $(ACL_LOOKUP_ECO_SPEF)/SS.spef
+	test -s $(ACL_LOOKUP_ECO_SPEF)/FF.spef
 	rm -rf $(ACL_LOOKUP_ECO_RESULTS)
 	mkdir -p $(ACL_LOOKUP_ECO_RESULTS)
 	cp $(ACL_LOOKUP_RESULTS)/6_final.odb $(ACL_LOOKUP_ECO_RESULTS)/6_0_eco.odb
 	cp $(ACL_LOOKUP_RESULTS)/6_final.sdc $(ACL_LOOKUP_ECO_RESULTS)/6_0_eco.sdc
-	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco $(ACL_LOOKUP_ECO_MARGINS) run \
+	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco $(ACL_LOOKUP_ECO_MARGINS) \
+		ECO_SPEF_SLOW=$(ACL_LOOKUP_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ACL_LOOKUP_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(ACL_LOOKUP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_1_fill.odb
 	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

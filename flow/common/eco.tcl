@@ -1,25 +1,18 @@
 # ECO ON THE ROUTED DATABASE
 # A scripted stage after the flow's finish: the routed, filled database of the base variant is
-# timed on its own extracted parasitics at both corners, the last slew, setup and hold misses
-# are repaired, only the touched nets are routed again, and the result is written as the eco
+# timed on its sign-off parasitics at both corners, the last slew, setup and hold misses are
+# repaired, only the touched nets are routed again, and the result is written as the eco
 # variant's 6_1_fill.odb, from which the flow's own final report and GDS steps go on.
 #
 # The make target copies the base variant's 6_final.odb and 6_final.sdc into the eco variant's
 # results as 6_0_eco.odb and 6_0_eco.sdc before this script runs.
 #
-# Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (percent).
+# Environment: ECO_SPEF_SLOW and ECO_SPEF_FAST (the base layout's extracted parasitics),
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (percent).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
-
-proc eco_extract {} {
-  # OpenRCX with the platform's rules, read for both corners, as the final report does.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-}
 
 proc eco_report {label} {
   puts "ECO $label"
@@ -31,10 +24,52 @@ proc eco_report {label} {
   puts "ECO $label hold_wns [sta::format_time [sta::worst_slack_cmd min] 2]"
 }
 
-if {![env_var_exists_and_non_empty RCX_RULES]} {
-  error "ECO: RCX_RULES is not set, so the routed database can't be extracted."
+proc eco_slew_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && [lindex $line 0] ni $pins} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
 }
-eco_extract
+
+# The next larger cell of the same function and threshold voltage, or "" for none.
+proc eco_next_size {cell} {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {![regexp {^([A-Z0-9]+x)[0-9]+f?(_ASAP7_75t_[A-Z]+)$} [get_name $lib_cell] -> stem flavor]} {
+    return ""
+  }
+  set area [get_property $lib_cell area]
+  set best ""
+  set best_area 0
+  foreach candidate [get_lib_cells */${stem}*${flavor}] {
+    set name [get_name $candidate]
+    if {![regexp "^${stem}\[0-9\]+f?${flavor}\$" $name]} continue
+    if {[llength [lmap pattern $::env(DONT_USE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    set size [get_property $candidate area]
+    if {$size > $area && ($best eq "" || $size < $best_area)} {
+      set best $name
+      set best_area $size
+    }
+  }
+  return $best
+}
+
+# PARASITICS
+# The layout is timed on SPEF read from files, never extracted in this session: OpenRCX
+# rewrites every signal net's wire as it extracts, and drops the router's patch shapes (23,217
+# RECT patches in p08e's DEF, 213 after extraction). The router then reads those nets as
+# routed wires that break the rules, and its first pass stood at 379,244 violations (p04c).
+foreach corner {slow fast} name {ECO_SPEF_SLOW ECO_SPEF_FAST} {
+  if {![env_var_exists_and_non_empty $name] || ![file readable $::env($name)]} {
+    error "ECO: $name does not name a readable SPEF file of the base layout."
+  }
+  read_spef -corner $corner $::env($name)
+}
 eco_report before
 
 # Every instance and its master and place, to find what the repair touches; fill cells are
@@ -51,6 +86,40 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# DETOURED NETS
+# Design repair judges a net by its placement estimate, so it leaves a net that is over the
+# slew limit only because its routed wire runs far beyond its box (p08e: net5807, 274 um of
+# wire for a box of 70 x 33 um, 395 ps at wire8468/A). Where the far load lies more than
+# 20 um from the driver in both directions, a buffer at the driver's x and the load's y takes
+# that load, so the vertical leg runs beside the driver and the crossing is one straight run.
+# The global route sent net5807 around the columns again when only its driver was sized up.
+# Other such nets get their driver sized up one step. Either way the net loses
+# its wires below and is routed again.
+set leg_limit 20.0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [eco_slew_violators] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  lassign [[$block findInst [get_full_name $cell]] getLocation] driver_x driver_y
+  lassign [[[$block findITerm $pin] getInst] getLocation] load_x load_y
+  set x [expr {double($driver_x) / $dbu}]
+  set y [expr {double($load_y) / $dbu}]
+  if {abs($driver_x - $load_x) > $leg_limit * $dbu && abs($driver_y - $load_y) > $leg_limit * $dbu} {
+    puts "ECO $pin: buffer at [format {%.2f %.2f} $x $y] um"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew
+    continue
+  }
+  set master [eco_next_size $cell]
+  if {$master eq ""} {
+    puts "ECO $pin: driver [get_full_name $cell] has no larger size."
+    continue
+  }
+  puts "ECO $pin: driver [get_full_name $cell] [get_name [get_lib_cells -of_objects $cell]] -> $master"
+  replace_cell $cell $master
+}
 
 # Only new and resized cells move: the rest are locked around legalisation.
 set locked {}
@@ -91,32 +160,23 @@ foreach name [dict keys $before] {
   }
 }
 puts "ECO cells new, resized or moved: $changed; removed: $removed; nets to route again: [dict size $touched]"
+puts "ECO nets to route again: [lsort [dict keys $touched]]"
 
 # ROUTING
-# The router routes again every net that has guides, over any wires that it already has: with
-# the touched nets' wires destroyed and all guides kept, its first pass stood at 379,244
-# violations (run p04c), and with every wire destroyed it routed the whole block again and
-# lost 98 ps of setup (run p04d). So the touched nets lose their wires and get new guides
-# from the incremental global route, and every other net keeps its wires and loses its guides.
+# The router keeps every net that still has its wires through its first three passes and
+# routes only those without, along the guides of the incremental global route. Later passes
+# may rip up kept nets next to a violation, so every net keeps its guides.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 if {[dict size $touched]} {
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      if {![llength [$net getGuides]]} {
-        error "ECO: touched net [$net getName] has no guide after the incremental global route."
-      }
-    } else {
-      $net clearGuides
-      incr kept
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {![llength [$net getGuides]]} {
+      error "ECO: touched net $name has no guide after the incremental global route."
     }
   }
-  puts "ECO nets kept with their wires: $kept"
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$route_args
@@ -133,7 +193,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract
-eco_report after
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The flow's final report extracts the written database again; this extraction only gives
+# the stage's own figures, after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco.spef
+eco_report after

@@ -82,20 +82,21 @@ daman_acl-finish: daman_acl-abstract
 
 # ECO
 # The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top: the base
-# variant's final database goes into the eco variant.
-# Not part of 'make signoff': with this router the ECO's detailed route either starts at
-# 379,244 violations (only the touched nets' wires destroyed, with or without the other nets'
-# guides) or routes the whole block again and loses setup (partition -79.9 ps, top -279 ps
-# from +18 and +21.5 ps), runs p04c to p04e and t04b.
+# variant's final database goes into the eco variant, timed on the parasitics of the top's
+# last sign-off run. It has not been run on the top since the stage was mended (run p10).
 DAMAN_ACL_ECO_RESULTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl/eco
+DAMAN_ACL_ECO_SPEF := $(DAMAN_ACL_ROOT)/build/signoff/daman_acl/parasitics
 DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
 
 daman_acl-eco:
+	test -s $(DAMAN_ACL_ECO_SPEF)/SS.spef
+	test -s $(DAMAN_ACL_ECO_SPEF)/FF.spef
 	rm -rf $(DAMAN_ACL_ECO_RESULTS)
 	mkdir -p $(DAMAN_ACL_ECO_RESULTS)
 	cp $(DAMAN_ACL_RESULTS)/6_final.odb $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.odb
 	cp $(DAMAN_ACL_RESULTS)/6_final.sdc $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.sdc
-	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco $(DAMAN_ACL_ECO_MARGINS) run \
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco $(DAMAN_ACL_ECO_MARGINS) \
+		ECO_SPEF_SLOW=$(DAMAN_ACL_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(DAMAN_ACL_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.odb
 	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
