@@ -97,7 +97,7 @@ Release runs
 ------------
 
 ``signoff run --record`` at both levels renewed runs/signoff.csv from this
-build; ``signoff run --release`` applies the release bars, under which an
+build (with 7290d00's pending list both levels end SIGNOFF OPEN); ``signoff run --release`` applies the release bars, under which an
 open item fails. Results are given in the table below.
 
 .. list-table::
@@ -111,7 +111,7 @@ open item fails. Results are given in the table below.
      - SIGNOFF FAIL, 25 pass
    * - --record (7290d00)
      - SIGNOFF OPEN, 26 pass, record written
-     - RECORD_T
+     - SIGNOFF OPEN, 26 pass; open: slack (hold at SS), levels; record written
    * - --release (7290d00)
      - SIGNOFF FAIL, 27 pass; failed: electrical (the four slews)
      - SIGNOFF FAIL, 26 pass; failed: slack (hold at SS), levels, record (run beside the --record run, before it had written the top's figures)

@@ -32,7 +32,8 @@ routed to GDS with 0 router violations.
   only, so estimates); the level check waits for the partition. The run
   also failed on the port skew's pending row, which no longer matched a
   failure, and on the record of t08's figures; 7290d00 removes the row and
-  the `--record` run renews the figures.
+  the `--record` run renews the figures. With them the top's recording
+  run ends SIGNOFF OPEN (26 pass; open: hold at SS and the level check).
 - Own checks: flat timing misses setup by 12.9 ps (in_valid to a clock
   gate), three partition crossings exceed the 44.4 ps skew bound (the
   hand-set branch trims do not carry over to a new placement of the top),
