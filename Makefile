@@ -39,14 +39,15 @@ test-floorplan: acl_lookup-gp
 	grep -q "PASS ladder trim" build/ci/ladder_trim.log
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the partition first, then the sign-off command at
-# each level and the own checks. This takes hours and runs outside CI.
+# Every level from a clean checkout to GDS, the partition first: each level's flow to its final
+# database, sign-off's extraction of it, the ECO stage on it, then the sign-off command at each
+# level on the eco variant and the own checks. This takes hours and runs outside CI.
 # A level that fails sign-off does not stop the other level's run or the own checks; the
 # target fails at the end if any of the three did.
 signoff:
-	$(MAKE) acl_lookup-orfs ORFS_TARGETS=finish
+	$(MAKE) acl_lookup-layout
 	$(MAKE) acl_lookup-abstract
-	$(MAKE) daman_acl-finish
+	$(MAKE) daman_acl-layout
 	status=0; \
 	signoff run signoff/acl_lookup.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/daman_acl.toml -j $(SIGNOFF_JOBS) || status=1; \

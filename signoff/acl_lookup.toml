@@ -2,11 +2,11 @@ include = "signoff/acl_lookup.limits.toml"
 design = "designs/acl_lookup.json"
 patience = 2
 
-# The flow's variant that holds the final layout: "base" straight from the flow; "eco" after
-# the ECO stage on the routed database (make acl_lookup-eco, run p10), not yet part of make
-# signoff.
+# The flow's variant that holds the final layout: "eco" after the ECO stage on the routed
+# database, the last stage of make signoff; "base" straight from the flow, which the ECO stage
+# reads.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/acl_lookup/results/asap7/acl_lookup/base/1_2_yosys.v"

@@ -2,12 +2,12 @@ include = ["signoff/daman_acl.limits.toml", "flow/daman_acl/bumps.toml"]
 design = "designs/daman_acl.json"
 patience = 4
 
-# The flow's variant that holds the final layout: "base" straight from the flow; "eco" after
-# the ECO stage on the routed database, which does not yet improve the layout (runs p04c-e,
-# t04b). The partition's layout is its base variant.
+# The flow's variant that holds the final layout: "eco" after the ECO stage on the routed
+# database, the last stage of make signoff; "base" straight from the flow, which the ECO stage
+# reads. The partition's layout is its eco variant, from which its abstract is written.
 [vars]
-variant = "base"
-partition = "build/flow/acl_lookup/results/asap7/acl_lookup/base"
+variant = "eco"
+partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco"
 abstract = "build/flow/acl_lookup/abstract"
 
 [files]

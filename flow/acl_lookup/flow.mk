@@ -18,7 +18,7 @@ ACL_LOOKUP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: acl_lookup-synth acl_lookup-floorplan acl_lookup-gp acl_lookup-place acl_lookup-image \
-	acl_lookup-route-image acl_lookup-eco acl_lookup-abstract acl_lookup-orfs acl_lookup-clean
+	acl_lookup-route-image acl_lookup-extract acl_lookup-eco acl_lookup-layout acl_lookup-abstract acl_lookup-orfs acl_lookup-clean
 
 acl_lookup-synth:
 	$(ACL_LOOKUP_ORFS) synth
@@ -48,17 +48,26 @@ acl_lookup-image:
 
 acl_lookup-route-image:
 	mkdir -p $(ACL_LOOKUP_ROOT)/runs/images
-	IMAGE_GDS=$(ACL_LOOKUP_RESULTS)/6_final.gds IMAGE_FILE=$(ACL_LOOKUP_ROOT)/runs/images/acl_lookup_route.png \
+	IMAGE_GDS=$(ACL_LOOKUP_ECO_RESULTS)/6_final.gds IMAGE_FILE=$(ACL_LOOKUP_ROOT)/runs/images/acl_lookup_route.png \
 		klayout -zz -r $(ACL_LOOKUP_ROOT)/flow/common/route_image.py
 
 # ECO
-# A scripted stage on the routed database (flow/common/eco.tcl): the base variant's final
-# database goes into the eco variant, whose final report, SPEF and GDS the flow then writes.
-# It is timed on the parasitics that the base variant's sign-off run extracted, so that run
-# comes first. Sign-off and the abstract read the base variant unless told otherwise.
+# A scripted stage on the routed database (flow/common/eco.tcl), the last stage of the layout:
+# the base variant's final database goes into the eco variant, whose final report, SPEF and GDS
+# the flow then writes. It is timed on the parasitics that sign-off extracts from the base
+# variant (acl_lookup-extract, sign-off's parasitics check alone, in a folder of its own), and
+# repairs what is left: slews on detoured nets, then setup and hold (run p10). Where nothing
+# misses, it changes no cell and keeps the routing. The abstract, sign-off and the hand-off read
+# the eco variant.
 ACL_LOOKUP_ECO_RESULTS := $(ACL_LOOKUP_WORK)/results/asap7/acl_lookup/eco
-ACL_LOOKUP_ECO_SPEF := $(ACL_LOOKUP_ROOT)/build/signoff/acl_lookup/parasitics
+ACL_LOOKUP_EXTRACT := $(ACL_LOOKUP_ROOT)/build/signoff/acl_lookup_base
+ACL_LOOKUP_ECO_SPEF := $(ACL_LOOKUP_EXTRACT)/parasitics
 ACL_LOOKUP_ECO_MARGINS ?= ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5
+
+acl_lookup-extract:
+	test -s $(ACL_LOOKUP_RESULTS)/6_final.odb
+	cd $(ACL_LOOKUP_ROOT) && signoff run signoff/acl_lookup.toml -D variant=base --only parasitics \
+		-j $(FLOW_THREADS) --out $(ACL_LOOKUP_EXTRACT)
 
 acl_lookup-eco:
 	test -s $(ACL_LOOKUP_ECO_SPEF)/SS.spef
@@ -71,11 +80,18 @@ acl_lookup-eco:
 		ECO_SPEF_SLOW=$(ACL_LOOKUP_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ACL_LOOKUP_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(ACL_LOOKUP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_1_fill.odb
-	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_final.gds
+	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds,test -s $(ACL_LOOKUP_ECO_RESULTS)/$(file) &&) true
+
+# The whole layout: the flow to its final database, then the ECO stage.
+acl_lookup-layout:
+	$(ACL_LOOKUP_ORFS) finish
+	$(MAKE) -f $(ACL_LOOKUP_DIR)/flow.mk acl_lookup-extract
+	$(MAKE) -f $(ACL_LOOKUP_DIR)/flow.mk acl_lookup-eco
 
 # ABSTRACT
-# LEF and one Liberty view per corner, from the routed database and its extracted parasitics.
+# LEF and one Liberty view per corner, from the final database (after the ECO stage) and its
+# extracted parasitics.
 ACL_LOOKUP_ABSTRACT := $(ACL_LOOKUP_WORK)/abstract
 
 # ORFS's run target pipes the log through tee and loses the exit status, so stale views are
@@ -85,7 +101,7 @@ acl_lookup-abstract:
 	$(foreach corner,slow:slow fast:fast typical:typ,$(ACL_LOOKUP_ORFS) run \
 		RUN_SCRIPT=$(ACL_LOOKUP_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(word 1,$(subst :, ,$(corner))) \
 		ABSTRACT_CORNER=$(word 1,$(subst :, ,$(corner))) ABSTRACT_SUFFIX=$(word 2,$(subst :, ,$(corner))) \
-		ABSTRACT_ODB=$(ACL_LOOKUP_RESULTS)/6_final.odb ABSTRACT_SPEF=$(ACL_LOOKUP_RESULTS)/6_final.spef \
+		ABSTRACT_ODB=$(ACL_LOOKUP_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(ACL_LOOKUP_ECO_RESULTS)/6_final.spef \
 		ABSTRACT_SDC=$(ACL_LOOKUP_DIR)/abstract.sdc ABSTRACT_DIR=$(ACL_LOOKUP_ABSTRACT) &&) true
 	test -s $(ACL_LOOKUP_ABSTRACT)/acl_lookup.lef
 	$(foreach suffix,slow fast typ,test -s $(ACL_LOOKUP_ABSTRACT)/acl_lookup_$(suffix).lib &&) true

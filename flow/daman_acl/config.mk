@@ -30,8 +30,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                          $(PARTITION_ABSTRACT)/acl_lookup.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PARTITION_ABSTRACT)/acl_lookup_slow.lib
-# The routed partition's layout is merged into the top's GDS.
-export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/acl_lookup/results/asap7/acl_lookup/base/6_final.gds
+# The routed partition's final layout, after its ECO stage, is merged into the top's GDS.
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/acl_lookup/results/asap7/acl_lookup/eco/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # CORNERS AND LIBRARIES
@@ -87,17 +87,18 @@ export POST_CTS_TCL = $(FLOW_DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DAMAN_ACL_SDC = $(SDC_FILE)
 export DAMAN_ACL_PARTITION_INSERTION ?= 166
-# Trims (ps) by which each copy's pin comes later than that at the slow corner. Branches tuned
-# on placement estimates alone (run t05b) came out of routing with the partitions' key registers
-# from 20 ps ahead of the top's key registers to 3 ps behind them at SS and 10 to 42 ps ahead
-# at FF, the west pair, whose branches are mostly delay buffers, the furthest ahead: the hit crossing's skew at FF was
-# 56.4 ps (u_lookup0) and 47.1 ps (u_lookup1) against 44.4 ps. A delay buffer gains about 0.6 of
-# its slow delay at FF, so each trim centres its copy's key and hit skews at both corners
-# within that bound, from t05b's flat timing (run c01). Flat timing with the nets through the
-# partition pins joined (run c04, on t06b) read u_lookup0's key skew at SS at 44.6 ps against
-# 44.4 ps, with its key skew at FF at -5.9 ps and its hit skews at -27.1 (SS) and 23.8 ps (FF):
-# its trim comes down by 4 ps, which takes about 4 ps off the key skew at SS and 2.5 ps at FF.
-export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 36 u_lookup1 35 u_lookup2 15 u_lookup3 8
+# Trims (ps) by which each copy's pin comes later than that at the slow corner. A copy's key
+# skew (its rank 5 registers' clock less the top's key registers') and hit skew (the top's hit
+# registers' clock less its rank 9 registers') move in opposite directions as its pin moves,
+# and a branch of delay buffers moves about 0.6 as far at FF as at SS, so each trim balances
+# the largest of the four skews (key and hit, SS and FF). The top's key and hit registers sit
+# 25 to 40 ps ahead of the register mean at SS, so all trims are below the mean's. Calibrated
+# from the flat timing of the clean run s01, whose trims (36, 35, 15, 8) gave SS key and hit
+# skews of 28.9/-39.4 (u_lookup0), 56.4/-68.1 (u_lookup1), 29.4/-40.9 (u_lookup2) and
+# 33.3/-48.9 ps (u_lookup3), and FF skews within 16.3 ps: moving each pin by -18, -49, -31 and
+# -37 ps at SS gives at most 21, 19, 10 and 12 ps at both corners on s01's layout, against
+# 44.4 ps. These are figures calibrated on one layout; run s02 shows whether they carry over.
+export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 18 u_lookup1 -14 u_lookup2 -16 u_lookup3 -29
 # Registers further than this from their leaf driver (um) get a leaf buffer of their own.
 export DAMAN_ACL_LEAF_REACH ?= 45
 # Repair leaves 20 ps of hold, and the flow's SDC asks 30 ps more at the header inputs. At 15 ps

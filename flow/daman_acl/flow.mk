@@ -19,7 +19,7 @@ DAMAN_ACL_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: daman_acl-abstract daman_acl-insertion daman_acl-synth daman_acl-floorplan daman_acl-place \
 	daman_acl-cts daman_acl-grt daman_acl-finish daman_acl-orfs daman_acl-bumps daman_acl-image \
-	daman_acl-route-image daman_acl-eco daman_acl-clean
+	daman_acl-route-image daman_acl-extract daman_acl-eco daman_acl-layout daman_acl-clean
 
 # PARTITION ABSTRACT
 # Written from the partition's database into our own folder, one corner per session, because
@@ -81,12 +81,19 @@ daman_acl-finish: daman_acl-abstract
 	$(DAMAN_ACL_ORFS) finish
 
 # ECO
-# The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top: the base
-# variant's final database goes into the eco variant, timed on the parasitics of the top's
-# last sign-off run. It has not been run on the top since the stage was mended (run p10).
+# The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top, its last
+# layout stage: the base variant's final database goes into the eco variant, timed on the
+# parasitics that sign-off extracts from the base variant (daman_acl-extract, in a folder of its
+# own). Sign-off and the hand-off read the eco variant.
 DAMAN_ACL_ECO_RESULTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl/eco
-DAMAN_ACL_ECO_SPEF := $(DAMAN_ACL_ROOT)/build/signoff/daman_acl/parasitics
+DAMAN_ACL_EXTRACT := $(DAMAN_ACL_ROOT)/build/signoff/daman_acl_base
+DAMAN_ACL_ECO_SPEF := $(DAMAN_ACL_EXTRACT)/parasitics
 DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
+
+daman_acl-extract:
+	test -s $(DAMAN_ACL_RESULTS)/6_final.odb
+	cd $(DAMAN_ACL_ROOT) && signoff run signoff/daman_acl.toml -D variant=base --only parasitics \
+		-j $(FLOW_THREADS) --out $(DAMAN_ACL_EXTRACT)
 
 daman_acl-eco:
 	test -s $(DAMAN_ACL_ECO_SPEF)/SS.spef
@@ -99,8 +106,13 @@ daman_acl-eco:
 		ECO_SPEF_SLOW=$(DAMAN_ACL_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(DAMAN_ACL_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.odb
-	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	test -s $(DAMAN_ACL_ECO_RESULTS)/6_final.gds
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.gds,test -s $(DAMAN_ACL_ECO_RESULTS)/$(file) &&) true
+
+# The whole layout: the flow to its final database, then the ECO stage.
+daman_acl-layout: daman_acl-finish
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-extract
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-eco
 
 # Any ORFS target or step, e.g. ORFS_TARGETS='clean_cts cts'.
 daman_acl-orfs:
@@ -125,10 +137,10 @@ daman_acl-image:
 		IMAGE_FILE=$(DAMAN_ACL_ROOT)/runs/images/daman_acl_place.png \
 		klayout -zz -r $(DAMAN_ACL_ROOT)/flow/common/place_image.py
 
-# The routed top from its final DEF.
+# The routed top from its final DEF, after the ECO stage.
 daman_acl-route-image:
 	mkdir -p $(DAMAN_ACL_ROOT)/runs/images
-	IMAGE_DEF=$(DAMAN_ACL_RESULTS)/6_final.def IMAGE_LEFS='$(DAMAN_ACL_IMAGE_LEFS)' \
+	IMAGE_DEF=$(DAMAN_ACL_ECO_RESULTS)/6_final.def IMAGE_LEFS='$(DAMAN_ACL_IMAGE_LEFS)' \
 		IMAGE_FILE=$(DAMAN_ACL_ROOT)/runs/images/daman_acl_route.png \
 		klayout -zz -r $(DAMAN_ACL_ROOT)/flow/common/place_image.py
 
