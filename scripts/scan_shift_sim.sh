@@ -26,13 +26,22 @@ fi
 # CELL MODELS
 # The kit ships RVT models only; the other flavours have the same functions, so the
 # modules are copied under their names. dff.v is left out because it redefines SEQ's flops.
+# The models have no delays, so a flop whose clock passes more tree buffers than its
+# predecessor's can take the predecessor's new value on the same edge and drop a bit.
+# The output buffer of each flop and latch (Q or QN from int_fwire_IQ or IQN) is given
+# 10 ps, the models' time step, so every flop samples before any flop's output moves.
+# Clock gates and all other cells keep zero delay, so the clock tree still adds none.
 models=$out/asap7_cells.v
 set -- "$cells"/asap7sc7p5t_*.v "$cells"/empty.v
 [ -f "$1" ] && [ -f "$cells/empty.v" ] || fail "no cell models in $cells"
 : > "$models"
 for flavour in R L SL; do
-  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$@" >> "$models"
+  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+    -e 's/^\([[:space:]]*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' \
+    "$@" >> "$models"
 done
+delayed=$(grep -c 'buf #0.01 (QN\?, int_fwire_IQN\?);' "$models") || true
+[ "$delayed" -gt 0 ] || fail "no flop output buffers found to delay in $cells"
 
 # NETLISTS AND TRACED CHAINS
 netlists=""
