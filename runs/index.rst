@@ -469,6 +469,17 @@ setup, unless the record says otherwise.
      - not routed
      - not read
      - t10_port_balance.rst
+   * - t11
+     - daman_acl
+     - s01's routed top (0e51f19), ECO stage of 1c5559e
+     - ECO on the routed database; GDS
+     - +25.1 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 144,027 (68%)
+     - t11_top_eco.rst
    * - p10
      - acl_lookup
      - 7290d00 with the mended ECO stage (eco1 to eco3 on p08e)

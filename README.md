@@ -150,8 +150,8 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
 | `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the own checks; fails at the end if any of them failed |
+| `make signoff` | every level from a clean checkout to GDS (flow, sign-off's extraction, the ECO stage), the sign-off command at both levels on the eco variant and the own checks; fails at the end if any of them failed |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from the signed databases, checked (`make handoff-check`); see the integration notes |
-| `make acl_lookup-eco` | the ECO stage on the routed partition, timed on its last sign-off parasitics (variant `eco`) |
+| `make acl_lookup-layout`, `make daman_acl-layout` | a level's flow to its final database, sign-off's extraction of it (`-extract`) and the ECO stage on it (`-eco`, variant `eco`) |
 
 `build/` holds every output and is not committed.
