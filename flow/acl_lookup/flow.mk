@@ -80,7 +80,8 @@ acl_lookup-eco:
 		ECO_SPEF_SLOW=$(ACL_LOOKUP_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(ACL_LOOKUP_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(ACL_LOOKUP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ACL_LOOKUP_ECO_RESULTS)/6_1_fill.odb
-	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ACL_LOOKUP_ECO_RESULTS)/6_1_fill.sdc $(ACL_LOOKUP_ECO_RESULTS)/6_final.sdc
+	$(ACL_LOOKUP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds,test -s $(ACL_LOOKUP_ECO_RESULTS)/$(file) &&) true
 
 # The whole layout: the flow to its final database, then the ECO stage.

@@ -106,7 +106,8 @@ daman_acl-eco:
 		ECO_SPEF_SLOW=$(DAMAN_ACL_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(DAMAN_ACL_ECO_SPEF)/FF.spef run \
 		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.odb
-	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.sdc $(DAMAN_ACL_ECO_RESULTS)/6_final.sdc
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.gds,test -s $(DAMAN_ACL_ECO_RESULTS)/$(file) &&) true
 
 # The whole layout: the flow to its final database, then the ECO stage.
