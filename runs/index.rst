@@ -480,6 +480,17 @@ setup, unless the record says otherwise.
      - 0 (router)
      - 144,027 (68%)
      - t11_top_eco.rst
+   * - t12
+     - daman_acl
+     - s01's placed top (0e51f19) with a clock gate split (not committed)
+     - global route
+     - +10.3 (flow, global route)
+     - 0
+     - +17.6 (flow, global route)
+     - 0
+     - not routed
+     - not read
+     - t12_clock_gate_split.rst
    * - p10
      - acl_lookup
      - 7290d00 with the mended ECO stage (eco1 to eco3 on p08e)
