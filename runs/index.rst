@@ -524,3 +524,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 144,025 (68%)
      - s01_clean_signoff.rst
+   * - s02
+     - acl_lookup
+     - aa864c5 (make signoff from a clean checkout)
+     - GDS after the ECO stage; SIGNOFF PASS
+     - +14.9 (sign-off, SS)
+     - 0
+     - +18.4 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 18,822 (58%)
+     - s02_clean_signoff.rst
+   * - s02
+     - daman_acl
+     - aa864c5 (make signoff from a clean checkout)
+     - GDS after the ECO stage; SIGNOFF FAIL (slack, clocks, record)
+     - -0.5 (sign-off, SS)
+     - -0.5
+     - -1.0 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 143,927 (68%)
+     - s02_clean_signoff.rst
