@@ -546,3 +546,14 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 143,927 (68%)
      - s02_clean_signoff.rst
+   * - t13
+     - daman_acl
+     - the commit of its record, on s02's build
+     - second ECO round (eco2); SIGNOFF FAIL (clocks: port skew 61.4 ps)
+     - +11.3 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, SS)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 143,933 (68%)
+     - t13_top_eco_round2.rst

@@ -2,11 +2,12 @@ include = ["signoff/daman_acl.limits.toml", "flow/daman_acl/bumps.toml"]
 design = "designs/daman_acl.json"
 patience = 4
 
-# The flow's variant that holds the final layout: "eco" after the ECO stage on the routed
-# database, the last stage of make signoff; "base" straight from the flow, which the ECO stage
-# reads. The partition's layout is its eco variant, from which its abstract is written.
+# The flow's variant that holds the final layout: "eco3" after the third ECO round on the
+# routed database, the last stage of make signoff; "base" straight from the flow and "eco" and
+# "eco2" after the first two rounds, which the next rounds read. The partition's layout is its
+# eco variant, from which its abstract is written.
 [vars]
-variant = "eco"
+variant = "eco3"
 partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco"
 abstract = "build/flow/acl_lookup/abstract"
 

@@ -8,11 +8,16 @@
 # results as 6_0_eco.odb and 6_0_eco.sdc before this script runs.
 #
 # Environment: ECO_SPEF_SLOW and ECO_SPEF_FAST (the base layout's extracted parasitics),
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (percent).
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN (percent); optional
+# ECO_CLOCK_SLEW (ps), the slew above which a clock buffer's input gets a repeater, and
+# ECO_PORT_SKEW (ps), the lateness after the mean above which a port register gets its own leaf.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
+# The flow's cell policy holds here too: without it the top's hold repair of run s02 took 32
+# HB4xp67 delay cells and the partition's slew repair one HB1xp67, which the flow bars.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_report {label} {
   puts "ECO $label"
@@ -70,12 +75,24 @@ foreach corner {slow fast} name {ECO_SPEF_SLOW ECO_SPEF_FAST} {
   }
   read_spef -corner $corner $::env($name)
 }
+
+# PORT BUDGETS ON THE LAYOUT
+# The database's SDC was written by the flow, with each port budget counted from the register
+# that lay nearest the mean clock arrival as the flow last saw it; sign-off chooses that
+# register again on the extracted layout. Run s02's first round, on the written SDC, counted the
+# header inputs from header_rank[1646] (543.6 ps at SS) where sign-off took header_rank[1710]
+# (551.1 ps), read in_hdr[176] 7.5 ps better than sign-off and left it 0.5 ps short of setup.
+# The flow's own SDC is read again here, with the tree built and on the sign-off parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 eco_report before
 
 # Every instance and its master and place, to find what the repair touches; fill cells are
 # removed first and placed again at the end.
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -83,6 +100,131 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+
+# CLOCK BRANCHES
+# ECO_CLOCK_SLEW (ps), where set: a clock net whose clock-buffer loads see a slew over it at the
+# slow corner gets a BUFx24 repeater for those loads, half way between the driver and their
+# centre. In run s02 the top's register tree fed its five northern leaf buffers from one branch
+# driver 100 to 125 um south of them (clkbuf_2_3__f_clk_regs at y 99.6 um): 176 to 200 ps at
+# their inputs, a 61 ps wire and a 59 ps leaf buffer put out_valid's clock 63.7 ps after the
+# port registers' mean at SS, against 44.4 ps. The limit is set above the 60 ps clock limit so
+# that the southern branches (61 to 92 ps at their leaf buffers), whose input registers already
+# come early, are left as they are.
+if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
+  set branches {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow]} {
+      lappend branches [list $net $slow]
+    }
+  }
+  foreach branch $branches {
+    lassign $branch net slow
+    lassign [[$net getFirstOutput] getAvgXY] -> driver_x driver_y
+    set x_sum 0
+    set y_sum 0
+    set pins {}
+    foreach iterm $slow {
+      lassign [$iterm getAvgXY] -> x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {($driver_x + $x_sum / [llength $slow]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $y_sum / [llength $slow]) / 2.0 / $dbu}]
+    puts "ECO clock net [$net getName]: repeater at [format {%.2f %.2f} $x $y] um for\
+      [llength $slow] loads: [lmap pin $pins {get_full_name $pin}]"
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock
+    [[lindex $slow 0] getNet] setSigType CLOCK
+  }
+}
+
+# LATE PORT REGISTERS
+# ECO_PORT_SKEW (ps), where set: a register at a clk port (fed from an input or feeding an output
+# through logic alone) whose clock comes more than this after the mean register arrival at the
+# slow corner gets a leaf buffer of its own beside it, fed from the net above its leaf buffer,
+# so that it leaves the leaf buffer's delay and wire out. The mean is sign-off's own
+# (mean_clock_arrival). Run t13: out_valid came 61.4 ps after the mean at SS, on the leaf
+# clkbuf_leaf_7_clk_regs (45 ps, and 23 ps of wire before it), against 44.4 ps.
+set eco_extra_nets {}
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  # Data ports only: the clocks, resets and scan ports reach every register (scan_en feeds every
+  # scan flop's SE) and have no port budget against the tree.
+  set data_ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && $name ni {clk pclk rst_n presetn}} {
+      lappend data_ports $port
+    }
+  }
+  set port_registers {}
+  foreach port $data_ports {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  lassign [::clock_arrival::measure clk] clock_name arrivals means
+  set mean [dict get $means slow]
+  set limit [expr {$::env(ECO_PORT_SKEW) * 1e-12}]
+  set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set added 0
+  dict for {pin corners} $arrivals {
+    set register [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $register] || ![dict exists $corners slow]} continue
+    set late [expr {[dict get $corners slow] - $mean}]
+    if {$late <= $limit} continue
+    # The timer's names escape the brackets of bus registers: go by the database's objects.
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no clock pin in the database for [get_full_name $pin]"
+    }
+    set leaf_net [$iterm getNet]
+    set leaf_driver [$leaf_net getFirstOutput]
+    if {$leaf_driver eq "NULL"} continue
+    set upper_net [[[$leaf_driver getInst] findITerm A] getNet]
+    if {$upper_net eq "NULL"} continue
+    set name "eco_port_leaf_$added"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upper_net
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    # Global route takes a net that loses a pin as routed (run t14's first try: no guide for
+    # clknet_leaf_5_clk_regs); one of its sinks is connected again, which it does take as a
+    # change.
+    set other [lindex [lmap sink [$leaf_net getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}] 0]
+    if {$other ne ""} {
+      $other disconnect
+      $other connect $leaf_net
+    }
+    lappend eco_extra_nets $leaf_net
+    puts "ECO port register $register: [format %.1f [expr {$late * 1e12}]] ps after the mean at SS;\
+      own leaf buffer $name from [$upper_net getName] (was on [$leaf_net getName])"
+    incr added
+  }
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -97,7 +239,6 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Other such nets get their driver sized up one step. Either way the net loses
 # its wires below and is routed again.
 set leg_limit 20.0
-set dbu [$block getDbUnitsPerMicron]
 foreach pin [eco_slew_violators] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
   if {[llength $driver] != 1} continue
@@ -158,6 +299,10 @@ foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
+}
+# The leaf nets that lost a register to a buffer of its own keep a wire to its pin.
+foreach net $eco_extra_nets {
+  dict set touched [$net getName] $net
 }
 puts "ECO cells new, resized or moved: $changed; removed: $removed; nets to route again: [dict size $touched]"
 puts "ECO nets to route again: [lsort [dict keys $touched]]"

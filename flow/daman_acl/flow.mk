@@ -19,7 +19,8 @@ DAMAN_ACL_ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 .PHONY: daman_acl-abstract daman_acl-insertion daman_acl-synth daman_acl-floorplan daman_acl-place \
 	daman_acl-cts daman_acl-grt daman_acl-finish daman_acl-orfs daman_acl-bumps daman_acl-image \
-	daman_acl-route-image daman_acl-extract daman_acl-eco daman_acl-layout daman_acl-clean
+	daman_acl-route-image daman_acl-extract daman_acl-eco daman_acl-extract-eco daman_acl-eco2 \
+	daman_acl-extract-eco2 daman_acl-eco3 daman_acl-layout daman_acl-clean
 
 # PARTITION ABSTRACT
 # Written from the partition's database into our own folder, one corner per session, because
@@ -81,39 +82,68 @@ daman_acl-finish: daman_acl-abstract
 	$(DAMAN_ACL_ORFS) finish
 
 # ECO
-# The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top, its last
-# layout stage: the base variant's final database goes into the eco variant, timed on the
-# parasitics that sign-off extracts from the base variant (daman_acl-extract, in a folder of its
-# own). Sign-off and the hand-off read the eco variant.
-DAMAN_ACL_ECO_RESULTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl/eco
-DAMAN_ACL_EXTRACT := $(DAMAN_ACL_ROOT)/build/signoff/daman_acl_base
-DAMAN_ACL_ECO_SPEF := $(DAMAN_ACL_EXTRACT)/parasitics
-DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
+# The same scripted stage as the partition's (flow/common/eco.tcl) on the routed top, in three
+# rounds, its last layout stages. Each round reads a variant's final database and the
+# parasitics that sign-off extracts from it (in a folder of its own), and writes the next
+# variant: base -> eco -> eco2 -> eco3. A round mends what the routing of the round before
+# leaves (run s02: one setup and one hold miss of under 1 ps after the first round's hold
+# buffers were routed); a round with nothing to mend keeps the routing as it is. Sign-off and
+# the hand-off read the eco3 variant. Runs t13 and t14 made eco2 and eco3 on s02's build.
+DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CLOCK_SLEW=120 \
+	ECO_PORT_SKEW=40
+DAMAN_ACL_VARIANTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl
+DAMAN_ACL_FINAL    := $(DAMAN_ACL_VARIANTS)/eco3
+
+# $(1): the variant read, $(2): the variant written.
+define daman_acl_extract
+	test -s $(DAMAN_ACL_VARIANTS)/$(1)/6_final.odb
+	cd $(DAMAN_ACL_ROOT) && signoff run signoff/daman_acl.toml -D variant=$(1) --only parasitics \
+		-j $(FLOW_THREADS) --out $(DAMAN_ACL_ROOT)/build/signoff/daman_acl_$(1)
+endef
+
+define daman_acl_eco
+	test -s $(DAMAN_ACL_ROOT)/build/signoff/daman_acl_$(1)/parasitics/SS.spef
+	test -s $(DAMAN_ACL_ROOT)/build/signoff/daman_acl_$(1)/parasitics/FF.spef
+	rm -rf $(DAMAN_ACL_VARIANTS)/$(2)
+	mkdir -p $(DAMAN_ACL_VARIANTS)/$(2)
+	cp $(DAMAN_ACL_VARIANTS)/$(1)/6_final.odb $(DAMAN_ACL_VARIANTS)/$(2)/6_0_eco.odb
+	cp $(DAMAN_ACL_VARIANTS)/$(1)/6_final.sdc $(DAMAN_ACL_VARIANTS)/$(2)/6_0_eco.sdc
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=$(2) $(DAMAN_ACL_ECO_MARGINS) \
+		ECO_SPEF_SLOW=$(DAMAN_ACL_ROOT)/build/signoff/daman_acl_$(1)/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(DAMAN_ACL_ROOT)/build/signoff/daman_acl_$(1)/parasitics/FF.spef run \
+		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(DAMAN_ACL_VARIANTS)/$(2)/6_1_fill.odb
+	cp $(DAMAN_ACL_VARIANTS)/$(2)/6_1_fill.sdc $(DAMAN_ACL_VARIANTS)/$(2)/6_final.sdc
+	$(DAMAN_ACL_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds
+	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.gds,test -s $(DAMAN_ACL_VARIANTS)/$(2)/$(file) &&) true
+endef
 
 daman_acl-extract:
-	test -s $(DAMAN_ACL_RESULTS)/6_final.odb
-	cd $(DAMAN_ACL_ROOT) && signoff run signoff/daman_acl.toml -D variant=base --only parasitics \
-		-j $(FLOW_THREADS) --out $(DAMAN_ACL_EXTRACT)
+	$(call daman_acl_extract,base)
 
 daman_acl-eco:
-	test -s $(DAMAN_ACL_ECO_SPEF)/SS.spef
-	test -s $(DAMAN_ACL_ECO_SPEF)/FF.spef
-	rm -rf $(DAMAN_ACL_ECO_RESULTS)
-	mkdir -p $(DAMAN_ACL_ECO_RESULTS)
-	cp $(DAMAN_ACL_RESULTS)/6_final.odb $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.odb
-	cp $(DAMAN_ACL_RESULTS)/6_final.sdc $(DAMAN_ACL_ECO_RESULTS)/6_0_eco.sdc
-	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco $(DAMAN_ACL_ECO_MARGINS) \
-		ECO_SPEF_SLOW=$(DAMAN_ACL_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(DAMAN_ACL_ECO_SPEF)/FF.spef run \
-		RUN_SCRIPT=$(DAMAN_ACL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.odb
-	cp $(DAMAN_ACL_ECO_RESULTS)/6_1_fill.sdc $(DAMAN_ACL_ECO_RESULTS)/6_final.sdc
-	$(DAMAN_ACL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.gds,test -s $(DAMAN_ACL_ECO_RESULTS)/$(file) &&) true
+	$(call daman_acl_eco,base,eco)
 
-# The whole layout: the flow to its final database, then the ECO stage.
+daman_acl-extract-eco:
+	$(call daman_acl_extract,eco)
+
+daman_acl-eco2:
+	$(call daman_acl_eco,eco,eco2)
+
+daman_acl-extract-eco2:
+	$(call daman_acl_extract,eco2)
+
+daman_acl-eco3:
+	$(call daman_acl_eco,eco2,eco3)
+
+# The whole layout: the flow to its final database, then the three ECO rounds.
 daman_acl-layout: daman_acl-finish
 	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-extract
 	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-eco
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-extract-eco
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-eco2
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-extract-eco2
+	$(MAKE) -f $(DAMAN_ACL_DIR)/flow.mk daman_acl-eco3
 
 # Any ORFS target or step, e.g. ORFS_TARGETS='clean_cts cts'.
 daman_acl-orfs:
@@ -138,10 +168,10 @@ daman_acl-image:
 		IMAGE_FILE=$(DAMAN_ACL_ROOT)/runs/images/daman_acl_place.png \
 		klayout -zz -r $(DAMAN_ACL_ROOT)/flow/common/place_image.py
 
-# The routed top from its final DEF, after the ECO stage.
+# The routed top from its final DEF, after the second ECO round.
 daman_acl-route-image:
 	mkdir -p $(DAMAN_ACL_ROOT)/runs/images
-	IMAGE_DEF=$(DAMAN_ACL_ECO_RESULTS)/6_final.def IMAGE_LEFS='$(DAMAN_ACL_IMAGE_LEFS)' \
+	IMAGE_DEF=$(DAMAN_ACL_FINAL)/6_final.def IMAGE_LEFS='$(DAMAN_ACL_IMAGE_LEFS)' \
 		IMAGE_FILE=$(DAMAN_ACL_ROOT)/runs/images/daman_acl_route.png \
 		klayout -zz -r $(DAMAN_ACL_ROOT)/flow/common/place_image.py
 
