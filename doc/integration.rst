@@ -30,9 +30,9 @@ The top's seven macros are the four partitions and the three SRAMs. Cells
 are placed cells without taps and fillers. The top's bench measures
 1,107.3 M lookups/s and 12 cycles of latency (sign-off run t08).
 
-The block is not signed off. In the clean run s01 of release 1.0 the
-partition ends SIGNOFF OPEN and the top SIGNOFF FAIL. Known limits below lists what is
-open.
+The partition is signed off (SIGNOFF PASS in the clean run s02); the top is
+not (SIGNOFF FAIL on the port skew alone, run t14). Known limits below lists
+what is open.
 
 Outline, pins and orientation
 -----------------------------
@@ -372,29 +372,24 @@ Estimates
 Known limits
 ------------
 
-Release 1.0 comes from the clean run s01 (``make signoff`` from an empty
-build), which is not signed off. Its misses:
+The views come from the clean run s02 (``make signoff`` from an empty build
+at commit aa864c5) and the ECO rounds run on its build afterwards (runs t13
+and t14). The partition is signed off (SIGNOFF PASS, run s02 and its
+recording run). The top is not:
 
-- Partition slews: four pins over the 320 ps limit at SS (worst
-  ``wire8468/A`` at 395.2 ps), on nets from the port strip across the way
-  columns into the compare channel. The ECO stage (``make acl_lookup-eco``)
-  clears the three slews of p08e with setup +22.3 ps and hold +19.2 ps
-  (run p10); it is not yet part of ``make signoff``.
-- Top hold at SS: two action SRAM address inputs miss by up to 5.1 ps, on
-  paths that sign-off marks as estimates (typical-only SRAM view).
-- Partition crossings: in s01 the branch trims leave u_lookup1's key and hit
-  crossings (56.4 and -68.1 ps) and u_lookup3's hit crossing (-48.9 ps)
-  outside the 44.4 ps bound at SS, and flat setup misses by 12.9 ps on
-  ``in_valid`` into a clock gate. The trims come from flat timing of
-  earlier placements (c01, c04) and do not carry over to a new placement.
-- Scan: chain 1 of the top comes out one bit short in simulation (1,125 of
-  1,126 flops), not yet traced.
-- Top level check: open while the partition's run is not a PASS.
+- Port skew: out_valid's register is clocked 48.6 ps after the mean
+  register arrival at SS against 44.4 ps (TT and FF within), after three
+  ECO attempts (s02 63.7 ps, t13 61.4 ps, t14 48.6 ps). The register tree's
+  branch driver stands in the south, 107 um from the register; the cause
+  lies in the tree's shape. Sign-off times out_valid's output on the
+  register's real clock and meets its 355 ps budget.
 - Top DRC: the deck ran on 442 of the die's 2,208 windows, as sign-off draws
   them, and found nothing beyond the rules that stock blocks break too. The
   other windows were not checked.
-- Port skew: met in s01 (27.6 ps), missed on t08's placement (56.1 ps); it
-  depends on the top's placement (run t10).
+- The flow as committed has not been run whole from a clean checkout: s02
+  ran the ECO stage of aa864c5 once on each level; the mended stage (its
+  own cell policy, the SDC read again on the layout, the clock steps) and
+  the top's second and third rounds ran on s02's build only.
 - Partition budgets: the t08 top spends more time outside than the
   constraint set at key, configuration and reset inputs (run c05, above).
 - The partition's flow builds against the first budgets, not the ones

@@ -557,3 +557,14 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 143,933 (68%)
      - t13_top_eco_round2.rst
+   * - t14
+     - daman_acl
+     - the commit of its record, on t13's layout
+     - third ECO round (eco3); SIGNOFF FAIL (clocks: port skew 48.6 ps at SS)
+     - +10.2 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, SS)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 143,933 (68%)
+     - t14_top_port_leaf.rst

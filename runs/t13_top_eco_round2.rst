@@ -14,8 +14,10 @@ Set-up
 - Database: s02's eco variant of the top, timed on the parasitics that
   sign-off extracts from it (``signoff run -D variant=eco --only
   parasitics``).
-- Flow and scripts as committed with this record; margins setup 5 ps,
-  hold 10 ps, slew 5%, clock-buffer input slew 120 ps; 8 threads.
+- Flow and scripts as committed with this record, but for the
+  port-register step of t14, which came later and is off without
+  ECO_PORT_SKEW (t13 did not set it); margins setup 5 ps, hold 10 ps, slew
+  5%, clock-buffer input slew 120 ps; 8 threads.
 - The partition, its abstract and the top's base and eco variants are
   s02's, built at aa864c5.
 
