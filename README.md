@@ -21,11 +21,12 @@ clk port-register skew).**
 build folder (run s02, 218 minutes to the end of the top's sign-off, then
 the own checks). Both levels were built from synthesis to GDS with the ECO
 stage as a stage of the flow. Afterwards, on s02's build, the ECO stage was
-mended and run twice more on the top (runs t13 and t14, at the commit of
-those records). The figures below come from that build: the partition's
-from s02, the top's from t14, the last of the rounds. The flow as now committed (the
-mended ECO script, three rounds at the top) has not yet been run whole
-from a clean checkout.
+mended and run twice more on the top (runs t13 and t14; t14 with the
+flow and ECO script of commit 5b3b5f3, which later commits change only in
+records, documents and the pending list). The figures below come from that build: the
+partition's from s02 (commit aa864c5), the top's from t14, the last of the
+rounds. The flow as now committed (the mended ECO script, three rounds at
+the top) has not yet been run whole from a clean checkout.
 
 - Partition: **SIGNOFF PASS** (28 passed) in s02's `make signoff`, and
   again in a whole `--record` run from a checkout beside the locked limits
