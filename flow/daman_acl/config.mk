@@ -99,6 +99,9 @@ export DAMAN_ACL_PARTITION_INSERTION ?= 166
 # -37 ps at SS gives at most 21, 19, 10 and 12 ps at both corners on s01's layout, against
 # 44.4 ps. These are figures calibrated on one layout; run s02 shows whether they carry over.
 export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 18 u_lookup1 -14 u_lookup2 -16 u_lookup3 -29
+# Port registers more than this (ps) before or after the register mean at SS, on the placement's
+# parasitics after the tree, are moved nearer it (port_balance.tcl), against sign-off's 44.4 ps.
+export DAMAN_ACL_PORT_BALANCE ?= 20
 # Registers further than this from their leaf driver (um) get a leaf buffer of their own.
 export DAMAN_ACL_LEAF_REACH ?= 45
 # Repair leaves 20 ps of hold, and the flow's SDC asks 30 ps more at the header inputs. At 15 ps

@@ -24,8 +24,11 @@ set_input_delay {*}$clk_outside -min -30 $header_inputs
 # specification's; sign-off and flat timing keep the 8 ps. The margin was set while flat timing
 # kept only one half of each net through a partition pin and read this crossing up to 30 ps
 # early (runs c01 to c03). With both halves joined (run c04), flat timing at FF reads this
-# crossing 5 ps tighter than sign-off on the partition's views, and the margin stays in the
-# flow that built the routed top.
+# crossing 5 ps tighter than sign-off on the partition's views. The margin is kept: in run
+# t14's flat timing with each copy's SPEF, the crossing's hold slack at FF is +36.0 to +37.2 ps
+# with the specification's 8 ps, and its setup slack at SS +348 ps or more: the buffers that
+# the margin calls for cost the crossing no setup, and they keep its hold well clear of the few
+# ps by which flat timing and sign-off's views differ.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set hit_capture [get_fanout -from [get_pins {u_lookup*/hit_*}] -endpoints_only -only_cells]
   set hit_capture_clocks [get_pins -of_objects $hit_capture -filter "is_clock"]

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/daman_acl/clock_leaves.tcl
+source $::env(PROJECT_ROOT)/flow/daman_acl/port_balance.tcl
 source $::env(PROJECT_ROOT)/flow/daman_acl/clock_branches.tcl
 
 # PORT BUDGETS AFTER THE TREE
