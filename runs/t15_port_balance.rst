@@ -135,3 +135,79 @@ Judged at the tree stage and at global route
 The step took 30 seconds of the tree stage (7 minutes 14 seconds in all at
 4 threads). The partitions' and SRAMs' branches follow the mean, which the
 delay buffers moved 2.4 ps later.
+
+Routed and signed off
+---------------------
+
+The top was taken on from that tree stage to GDS (detailed route 23 minutes
+at 8 threads, 0 violations) and through one ECO round (the committed stage,
+on the sign-off parasitics of the base layout). That round found 104 hold
+endpoints under the flow's margins (worst -24.3 ps against the flow's
+10 ps margin, scan links and the hit crossing, whose flow SDC asks 30 ps
+more than the specification) and mended them with about 190 buffers; it
+repeated two register-tree branches over 120 ps of slew; no port register
+was over 40 ps, so its port step did nothing::
+
+   ECO before setup_wns 36.44
+   ECO before hold_wns -21.40
+   ECO cells new, resized or moved: 195; removed: 0; nets to route again: 362
+   [INFO DRT-0199]   Number of violations = 875. ... 184 ... 168 ... 0.
+   ECO after setup_wns 36.97
+   ECO after hold_wns 6.75
+
+A whole sign-off run on that eco variant, from a checkout beside the locked
+limits, with s02's partition and no sign-off run of the partition in the
+same build folder::
+
+   clocks  port_skew/func/SS/clk pass 0.024549 ns (at most 0.044444),
+           header_rank[147]/CLK at 0.4939, mean 0.5185; 0 of 392 over
+           port_skew/func/TT/clk pass 0.018229 ns; FF pass 0.018854 ns
+           pending/port_skew/func/SS/clk fail: nothing fails under the
+           pending row: remove the row
+           slew/func/TT pass 56.599 ps (at most 60), header_rank[87]/CLK
+   slack   36 of 36 pass: setup +36.6 ps at SS (in_hdr[84]); hold +8.1 ps
+           at SS, +12.0 ps at TT, +9.9 ps at FF
+   drc, lvs, ir (0.69%), equiv, gatesim, routing, mutants: pass
+   SIGNOFF FAIL daman_acl: 27 passed; failed: clocks (the stale pending
+   row), levels (no sign-off run of the partition in this build folder),
+   record (power 27.6 mW without the partitions' runs; setup 36.6 ps
+   against the 10.2 ps recorded from t14)
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk port skew (ps, limit 44.4)
+     - SS
+     - TT
+     - FF
+   * - s02 (eco, as built)
+     - 63.7
+     - 54.8
+     - 50.4
+   * - t14 (eco3, three ECO attempts)
+     - 48.6
+     - 37.8
+     - 32.2
+   * - t15 (port balance at the tree, one ECO round)
+     - 24.5
+     - 18.2
+     - 18.9
+
+Port registers by tree at SS in t15 (ps from the mean): the header
+registers behind the new delay buffers +0.2 to +22.8, those left on the
+in_valid gate's leaves -24.5 to -17.6, the output registers -13.7 to +4.0,
+in_valid -12.1, out_valid +13.6.
+
+The item closes at the tree stage, so the pending row is removed. The
+failures of levels and record above belong to this trial's folder, which
+has no partition run; the clean run judges both.
+
+Weakness noted: the TT clock slew rose from 42.1 ps (t14) to 56.6 ps at
+header_rank[87], a register behind one of the new delay buffers (BUFx4 for
+up to 22 registers, whose leaf spans up to 74 um). It passes the 60 ps
+limit with 3.4 ps to spare.
+
+On the clean run's own placement (s03) the step found every port register
+within the band (-12.7 to +8.9 ps at the tree stage) and changed nothing:
+where the port registers stand depends on the placement, as s01 (27.6 ps)
+and s02 (63.7 ps) showed, and the step holds them wherever they land.
