@@ -30,9 +30,8 @@ The top's seven macros are the four partitions and the three SRAMs. Cells
 are placed cells without taps and fillers. The top's bench measures
 1,107.3 M lookups/s and 12 cycles of latency (sign-off run t08).
 
-The partition is signed off (SIGNOFF PASS in the clean run s02); the top is
-not (SIGNOFF FAIL on the port skew alone, run t14). Known limits below lists
-what is open.
+Both levels are signed off (SIGNOFF PASS in the clean run s03, with its
+own checks passing). Known limits below lists what is open.
 
 Outline, pins and orientation
 -----------------------------
@@ -372,24 +371,21 @@ Estimates
 Known limits
 ------------
 
-The views come from the clean run s02 (``make signoff`` from an empty build
-at commit aa864c5) and the ECO rounds run on its build afterwards (runs t13
-and t14). The partition is signed off (SIGNOFF PASS, run s02 and its
-recording run). The top is not:
+The views come from the clean run s03 (both levels built from an empty
+build folder at commit 6fab32f; sign-off with ``--record`` at a162bcb, which
+changes no flow file). Both levels pass sign-off. Open:
 
-- Port skew: out_valid's register is clocked 48.6 ps after the mean
-  register arrival at SS against 44.4 ps (TT and FF within), after three
-  ECO attempts (s02 63.7 ps, t13 61.4 ps, t14 48.6 ps). The register tree's
-  branch driver stands in the south, 107 um from the register; the cause
-  lies in the tree's shape. Sign-off times out_valid's output on the
-  register's real clock and meets its 355 ps budget.
+- Crossing skew: u_lookup1's hit crossing at FF is 44.1 ps against 44.4 ps
+  in flat timing, with the branch trims calibrated on s01's layout; the
+  trims are not derived in the flow. An integrator who moves the top's
+  registers or the partitions' clock branches must time the crossings flat
+  again.
+- Port skew: closed at the tree stage (28.1 ps at SS in s03); the flow's
+  port balance holds the clk port registers within 20 ps of the register
+  mean at the placement's estimate.
 - Top DRC: the deck ran on 442 of the die's 2,208 windows, as sign-off draws
   them, and found nothing beyond the rules that stock blocks break too. The
   other windows were not checked.
-- The flow as committed has not been run whole from a clean checkout: s02
-  ran the ECO stage of aa864c5 once on each level; the mended stage (its
-  own cell policy, the SDC read again on the layout, the clock steps) and
-  the top's second and third rounds ran on s02's build only.
 - Partition budgets: the t08 top spends more time outside than the
   constraint set at key, configuration and reset inputs (run c05, above).
 - The partition's flow builds against the first budgets, not the ones

@@ -568,3 +568,36 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 143,933 (68%)
      - t14_top_port_leaf.rst
+   * - t15
+     - daman_acl
+     - 6fab32f's flow, on s02's placement and partition
+     - tree stage with the port balance, GDS, one ECO round; sign-off FAIL only on items of the trial's folder (the stale pending row, no partition run, record)
+     - +36.6 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, SS)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 144,268 (68%)
+     - t15_port_balance.rst
+   * - s03
+     - acl_lookup
+     - 6fab32f (clean checkout; sign-off at a162bcb)
+     - GDS after the ECO stage; SIGNOFF PASS (28)
+     - +22.3 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 18,823 (58%)
+     - s03_clean_signoff.rst
+   * - s03
+     - daman_acl
+     - 6fab32f (clean checkout; sign-off at a162bcb)
+     - GDS after three ECO rounds; SIGNOFF PASS (29)
+     - +13.6 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 144,163 (68%)
+     - s03_clean_signoff.rst
