@@ -43,13 +43,15 @@ test-floorplan: acl_lookup-gp
 # database, sign-off's extraction of it, the ECO stage on it, then the sign-off command at each
 # level on the eco variant and the own checks. This takes hours and runs outside CI.
 # A level that fails sign-off does not stop the other level's run or the own checks; the
-# target fails at the end if any of the three did.
+# target fails at the end if any of the three did. SIGNOFF_RECORD=--record makes the two
+# sign-off runs write their figures to runs/signoff.csv (the run of record).
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) acl_lookup-layout
 	$(MAKE) acl_lookup-abstract
 	$(MAKE) daman_acl-layout
 	status=0; \
-	signoff run signoff/acl_lookup.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/daman_acl.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/acl_lookup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/daman_acl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -90,15 +90,18 @@ export DAMAN_ACL_PARTITION_INSERTION ?= 166
 # Trims (ps) by which each copy's pin comes later than that at the slow corner. A copy's key
 # skew (its rank 5 registers' clock less the top's key registers') and hit skew (the top's hit
 # registers' clock less its rank 9 registers') move in opposite directions as its pin moves,
-# and a branch of delay buffers moves about 0.6 as far at FF as at SS, so each trim balances
-# the largest of the four skews (key and hit, SS and FF). The top's key and hit registers sit
-# 25 to 40 ps ahead of the register mean at SS, so all trims are below the mean's. Calibrated
-# from the flat timing of the clean run s01, whose trims (36, 35, 15, 8) gave SS key and hit
-# skews of 28.9/-39.4 (u_lookup0), 56.4/-68.1 (u_lookup1), 29.4/-40.9 (u_lookup2) and
-# 33.3/-48.9 ps (u_lookup3), and FF skews within 16.3 ps: moving each pin by -18, -49, -31 and
-# -37 ps at SS gives at most 21, 19, 10 and 12 ps at both corners on s01's layout, against
-# 44.4 ps. These are figures calibrated on one layout; run s02 shows whether they carry over.
-export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 18 u_lookup1 -14 u_lookup2 -16 u_lookup3 -29
+# and their sum is fixed by the top's own hit and key registers (about 25 ps at SS, 20 ps at
+# FF). A branch's delay buffers shrink more from SS to FF than the top's register tree does:
+# across the four copies of run s03 a pin 1 ps later at SS is only 0.34 to 0.6 ps later at FF,
+# so a copy whose key skew is balanced at SS has its hit skew high at FF. Each trim therefore
+# sets the SS key skew near the FF hit skew. Calibrated on the flat timing of run s03 (trims
+# 18, -14, -16, -29), whose SS key/hit and FF key/hit skews were 28.9/-2.0 and -9.9/31.0
+# (u_lookup0), 7.6/17.5 and -24.7/44.1 (u_lookup1), -1.2/27.6 and -12.9/33.5 (u_lookup2),
+# 2.7/21.2 and -4.9/22.9 ps (u_lookup3): moving the pins by 0, +20, +20 and +12 ps at SS
+# gives at most 31.0, 32.1 to 37.3, 21.5 to 26.7 and 15.7 to 18.8 ps on s03's layout (the
+# ranges for the two FF ratios), against 44.4 ps. Figures calibrated on one layout; the run
+# of record shows whether they carry over.
+export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 18 u_lookup1 6 u_lookup2 4 u_lookup3 -17
 # Port registers more than this (ps) before or after the register mean at SS, on the placement's
 # parasitics after the tree, are moved nearer it (port_balance.tcl), against sign-off's 44.4 ps.
 export DAMAN_ACL_PORT_BALANCE ?= 20
