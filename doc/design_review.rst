@@ -158,7 +158,9 @@ their ``+test`` argument in ``designs/daman_acl.json``.
        c01).
      - medium
      - Each copy's branch carries a trim from flat timing of the routed top,
-       centring the key and hit skews at both corners.
+       centring the key and hit skews at both corners (run s04: worst
+       27.9 ps). The flat timing check gives the trims that would balance
+       the layout just built.
      - targets ``skew/*`` from flat timing
    * - R11
      - The testbench saw the partitions only through the top's ports, so a

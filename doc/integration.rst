@@ -19,19 +19,19 @@ for the action table) in a central spine. Each partition holds eleven 64x256
 SRAMs (ten ways and the priority row) and a disjoint quarter of the rules.
 
 =========  ==============  =====================  ======  ======  ================
-level      module          die (um)               layers  macros  cells (run c05)
+level      module          die (um)               layers  macros  cells (run s04)
 =========  ==============  =====================  ======  ======  ================
-partition  ``acl_lookup``  142.614 x 228.690      M1-M6   11      12,364
-top        ``daman_acl``   459.702 x 470.610      M1-M9   7       23,573
-assembled                                                 47      73,029
+partition  ``acl_lookup``  142.614 x 228.690      M1-M6   11      12,371
+top        ``daman_acl``   459.702 x 470.610      M1-M9   7       23,547
+assembled                                                 47      73,031
 =========  ==============  =====================  ======  ======  ================
 
 The top's seven macros are the four partitions and the three SRAMs. Cells
 are placed cells without taps and fillers. The top's bench measures
-1,107.3 M lookups/s and 12 cycles of latency (sign-off run t08).
+1,107.3 M lookups/s and 12 cycles of latency (sign-off run s04).
 
-Both levels are signed off (SIGNOFF PASS in the clean run s03, with its
-own checks passing). Known limits below lists what is open.
+Both levels are signed off (SIGNOFF PASS in the clean run s04, one
+uninterrupted ``make signoff``, with its own checks passing). Known limits below lists what is open.
 
 Outline, pins and orientation
 -----------------------------
@@ -177,22 +177,29 @@ copy of the synchronized core reset, which is timed like their other inputs.
 ``clk`` runs up the spine centre on a trunk. The top's tree delivers each
 partition's ``clk`` pin early by the partition's insertion delay, 166 ps at
 the slow corner (``DAMAN_ACL_PARTITION_INSERTION``), less a trim for each
-copy (``DAMAN_ACL_PARTITION_TRIM``). The trims were calibrated from flat
-timing (runs c01, c04), so that the key and hit crossings stay within 44.4 ps
-of skew at both corners. Flat timing of p08e and t08 (run c05) reads:
+copy (``DAMAN_ACL_PARTITION_TRIM``). The trims keep the key and hit
+crossings within 44.4 ps of skew at both corners. A branch's delay buffers
+shrink more from SS to FF than the top's register tree does, so a pin
+balanced at SS comes early at FF. Each trim therefore sets the copy's key
+skew at SS near its hit skew at FF. The trims in force were set from the
+flat timing of run s03, and flat timing of run s04 reads:
 
 ==============  =========  ===============  ==========  ==========  ==========  ==========
 copy            trim (ps)  partition key    key skew    hit skew    key skew    hit skew
                            regs, SS (ps)    SS (ps)     SS (ps)     FF (ps)     FF (ps)
 ==============  =========  ===============  ==========  ==========  ==========  ==========
-``u_lookup0``   36         542.0            42.9        -32.9       -2.2        21.5
-``u_lookup1``   35         530.0            30.9        -28.9       -9.7        21.7
-``u_lookup2``   15         514.9            15.8        -6.0        0.5         18.6
-``u_lookup3``   8          509.1            10.1        -7.8        -1.3        13.6
+``u_lookup0``   18         538.3            23.1        -11.5       -20.7       27.9
+``u_lookup1``   6          530.3            15.1        -6.3        -21.0       25.5
+``u_lookup2``   4          534.3            19.1        -8.9        -3.4        9.4
+``u_lookup3``   -17        505.5            -9.7        19.0        -15.7       20.1
 ==============  =========  ===============  ==========  ==========  ==========  ==========
 
 Skew is the capture registers' mean clock arrival less the launch
-registers'. The top's key registers arrive at 499.1 ps at SS.
+registers'. The top's key registers arrive at 515.2 ps at SS. The flat
+timing check also writes the trims that would balance the layout just
+built (``build/checks/flat/trim_advice.tsv``). An integrator who moves the
+top's registers or the partitions' clock branches should read it and build
+the top again from its tree stage with the trims it gives.
 
 Partition constraint set
 ------------------------
@@ -371,16 +378,16 @@ Estimates
 Known limits
 ------------
 
-The views come from the clean run s03 (both levels built from an empty
-build folder at commit 6fab32f; sign-off with ``--record`` at a162bcb, which
-changes no flow file). Both levels pass sign-off. Open:
+The views come from the clean run s04 (both levels built from an empty
+build folder at commit 09d0cb3 by one ``make signoff`` with ``--record``).
+Both levels pass sign-off. Open:
 
-- Crossing skew: u_lookup1's hit crossing at FF is 44.1 ps against 44.4 ps
-  in flat timing, with the branch trims calibrated on s01's layout; the
-  trims are not derived in the flow. An integrator who moves the top's
-  registers or the partitions' clock branches must time the crossings flat
-  again.
-- Port skew: closed at the tree stage (28.1 ps at SS in s03); the flow's
+- Crossing skew: the worst crossing is 27.9 ps against 44.4 ps in flat
+  timing (u_lookup0's hit crossing at FF). The branch trims are set by hand
+  from one layout, and they are not derived in the flow. An integrator who
+  moves the top's registers or the partitions' clock branches must time
+  the crossings flat again and read the trim advice.
+- Port skew: closed at the tree stage (21.4 ps at SS in s04). The flow's
   port balance holds the clk port registers within 20 ps of the register
   mean at the placement's estimate.
 - Top DRC: the deck ran on 442 of the die's 2,208 windows, as sign-off draws
@@ -391,6 +398,7 @@ changes no flow file). Both levels pass sign-off. Open:
 - The partition's flow builds against the first budgets, not the ones
   delivered (run p05c).
 - The top's flow repairs the hit crossing with 30 ps more hold than the
-  specification's, a margin set on the flawed flat reading of c03. The
-  crossing reads +11.8 ps flat (c05). The partition's ladder trim is a
-  separate hook after detailed route that touches no signal wire (p08e).
+  specification's. It was set on the flawed flat reading of c03 and is
+  kept because it costs no setup (flat hold +35.8 ps at FF in s04, setup
+  +348 ps or more in t14). The partition's ladder trim is a separate hook
+  after detailed route that touches no signal wire (p08e).

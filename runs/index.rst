@@ -601,3 +601,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 144,163 (68%)
      - s03_clean_signoff.rst
+   * - s04
+     - acl_lookup
+     - 09d0cb3 (make signoff from a clean checkout, with --record)
+     - GDS after the ECO stage; SIGNOFF PASS (28); the same route as s03
+     - +22.3 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 18,823 (58%)
+     - s04_clean_signoff.rst
+   * - s04
+     - daman_acl
+     - 09d0cb3 (make signoff from a clean checkout, with --record)
+     - GDS after three ECO rounds (the third with nothing to mend); SIGNOFF PASS (29)
+     - +9.3 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 144,158 (68%)
+     - s04_clean_signoff.rst

@@ -168,7 +168,7 @@ daman_acl-image:
 		IMAGE_FILE=$(DAMAN_ACL_ROOT)/runs/images/daman_acl_place.png \
 		klayout -zz -r $(DAMAN_ACL_ROOT)/flow/common/place_image.py
 
-# The routed top from its final DEF, after the second ECO round.
+# The routed top from its final DEF, after the last ECO round.
 daman_acl-route-image:
 	mkdir -p $(DAMAN_ACL_ROOT)/runs/images
 	IMAGE_DEF=$(DAMAN_ACL_FINAL)/6_final.def IMAGE_LEFS='$(DAMAN_ACL_IMAGE_LEFS)' \

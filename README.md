@@ -10,55 +10,49 @@ with a fixed latency of 12 cycles. It is built in ASAP7 as a top level
 
 ![routed top level](runs/images/daman_acl_route.png)
 
-The top level as routed in the clean run s03 (after its third ECO round):
-four partitions beside the spine, the VLAN SRAMs in its south half and the
+The top level as routed in the clean run s04 (after its ECO rounds): four
+partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
-**Status: both levels are signed off (SIGNOFF PASS) in the clean run s03,
-and the own checks pass.**
+**Status: both levels are signed off (SIGNOFF PASS) by one uninterrupted
+`make signoff` from a clean checkout (run s04), and the own checks pass.**
 
-Run s03 built both levels from a fresh clone of commit 6fab32f with an
-empty build folder and HOME, at 8 threads: each level from synthesis to
-GDS, sign-off's extraction and the ECO stage (one round on the partition,
-three on the top). Its `make signoff` process was stopped during the top's
-detailed route, and the rest of the layout ran by the same make targets in
-the same checkout; the router itself ran on untouched. The sign-off runs
-were then made once per level with `--record`, from the same checkout
-fast-forwarded to commit a162bcb (which changes no flow file: it adds a
-run record and empties the pending list), and then `make checks`. The
-record (`runs/s03_clean_signoff.rst`) gives the times and the reasons. The
-figures below come from s03.
+Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
+SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
+folder and HOME. In 3 h 8 min it built each level from synthesis to GDS,
+with sign-off's extraction and the ECO stage (one round on the partition,
+three on the top, the last with nothing to mend), signed off both levels
+with `--record`, ran `make checks` and exited 0. Nothing was started or
+stopped by hand. The record (`runs/s04_clean_signoff.rst`) gives the times
+and the reports. The figures below come from s04.
 
 - Partition: **SIGNOFF PASS** (28 passed). Setup +22.3 ps, hold +19.5 ps
   (FF), no slew over the limit (worst 317.9 ps against 320 ps), DRC on the
   sampled windows and LVS clean.
 - Top: **SIGNOFF PASS** (29 passed, the level check among them). Setup
-  +13.6 ps (scan_out[2]'s output budget; +34.1 ps on register paths),
-  hold +13.0 ps at SS, +14.4 ps at TT, +10.4 ps at FF; clk port skew
-  28.1 ps at SS (limit 44.4 ps), 26.4 ps at TT, 25.3 ps at FF; clock slew
-  at most 45.9 ps; IR drop 0.733%; DRC on the sampled windows and LVS
-  clean.
+  +9.3 ps (scan_out[2]'s output budget; +37.8 ps on register paths),
+  hold +10.3 ps at SS and TT, +10.2 ps at FF; clk port skew 21.4 ps at SS
+  (limit 44.4 ps), 20.5 ps at TT, 19.9 ps at FF; clock slew at most
+  48.3 ps; IR drop 0.726%; DRC on the sampled windows and LVS clean.
 - Own checks (`make checks`): scan shift through every chain of both
   levels (4 and 20 chains, 1,050 and 7,664 flops), four-state simulation,
   flat timing at SS and FF in both modes with each copy's own SPEF (setup
-  +22.5 ps at SS, hold +10.4 ps at FF), and 51 of 51 targets that sign-off
+  +20.5 ps at SS, hold +10.2 ps at FF), and 51 of 51 targets that sign-off
   does not measure, among them every partition crossing within the 44.4 ps
-  skew bound; the worst, u_lookup1's hit crossing at FF, is 44.1 ps, 0.3 ps
-  inside it (see the open items).
+  skew bound (worst 27.9 ps, u_lookup0's hit crossing at FF).
 
-The clk port-register skew, open after s02 (63.7 ps) and three ECO attempts
-(t14: 48.6 ps), was closed at the clock tree stage: a port-register balance
-after the tree (run t15) gives late port registers a leaf of their own from
-higher up the tree and delays early ones, on the placement's parasitics. On
-s02's placement it took the port skew to 24.5 ps at SS; on s03's placement
-the port registers already lay within its band and it changed nothing.
+The clk port-register skew was closed at the clock tree stage by a
+port-register balance after the tree (run t15). The crossing skews were
+brought from 44.1 ps (s03) to 27.9 ps by trims recalibrated on s03's flat
+timing. The trims remain hand-set figures; the flat timing check now also
+prints the trims that would balance the layout just built.
 
-Release 1.0 (tag v1.0) came from the clean run s01 and was not signed off;
-no later release has been made.
+Release 1.0 came from the clean run s01 and was not signed off. Its tag is
+not in this repository any longer (it was on commit 1c5559e).
 
 The outlines are frozen (partition die 142.614 x 228.69 um, top die
 459.702 x 470.61 um) and held by the locked limits as goals. The RTL is
-frozen at commit 96fccbb. The records are in `runs/` (s03 for the figures
+frozen at commit 96fccbb. The records are in `runs/` (s04 for the figures
 here, t15 for the port balance).
 
 ## Targets and results
@@ -67,26 +61,26 @@ here, t15 for the port balance).
 |---|---|---|---|
 | throughput | at least 1,107 M lookups/s | 1,107.3 M lookups/s | bench `workload`, sign-off `bench` |
 | latency | at most 14 cycles | 12 cycles | bench, own targets |
-| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.3 ps; top +13.6 ps (an output budget; +34.1 ps on register paths); flat +22.5 ps (s03) | sign-off; flat timing |
-| hold, every corner | slack at least 0 | partition +19.5 ps (FF); top +13.0 ps at SS, +14.4 ps at TT, +10.4 ps at FF; flat +10.4 ps (FF) (s03) | sign-off; flat timing |
-| slew | at most 320 ps (data), 60 ps (clock) | partition 0 over (worst 317.9 ps); top 0 over (worst 275.4 ps); clock slew at most 45.9 ps (top), 25.5 ps (partition); flat, pins on the nets through the partition pins: 0 of 1,726 over (s03) | sign-off; flat timing |
-| clock skew at the ports | clk port registers within 44.4 ps of the mean register arrival | top 28.1 ps at SS, 26.4 ps at TT, 25.3 ps at FF (s03); t15 24.5 ps on s02's placement, against 63.7 ps in s02 | sign-off |
+| setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.3 ps; top +9.3 ps (an output budget; +37.8 ps on register paths); flat +20.5 ps (s04) | sign-off; flat timing |
+| hold, every corner | slack at least 0 | partition +19.5 ps (FF); top +10.3 ps at SS and TT, +10.2 ps at FF; flat +10.2 ps (FF) (s04) | sign-off; flat timing |
+| slew | at most 320 ps (data), 60 ps (clock) | partition 0 over (worst 317.9 ps); top 0 over (worst 259.1 ps); clock slew at most 48.3 ps (top), 25.5 ps (partition); flat, pins on the nets through the partition pins: 0 of 1,726 over (s04) | sign-off; flat timing |
+| clock skew at the ports | clk port registers within 44.4 ps of the mean register arrival | top 21.4 ps at SS, 20.5 ps at TT, 19.9 ps at FF (s04); 63.7 ps in s02 before the port balance (t15) | sign-off |
 | top port budgets | header in 400 ps, out 355 ps, APB 5 ns | constrained as limited; `sdc` and `constrained` pass | sign-off |
-| partition constraints | one set for all four copies, rebudgeted from flat timing | one set: key 55%, configuration 50%, reset 35%, hit 35% outside (first budgets 60%); flat crossings meet with a worst port slack of 125.3 ps at SS and 35.7 ps at FF (s03) | `constraints/`, runs c02, c04; flat timing |
-| crossing skew | at most 44.4 ps between launch and capture registers | worst 28.9 ps at SS and **44.1 ps at FF** (u_lookup1's hit crossing) over the eight crossings (s03; s02 20.6 and 35.4 ps) | own targets |
-| partition utilization | 56% starting figure | 57.5% of the core as placed, 57.9% as routed (s03) | own targets, sign-off |
+| partition constraints | one set for all four copies, rebudgeted from flat timing | one set: key 55%, configuration 50%, reset 35%, hit 35% outside (first budgets 60%); flat crossings meet with a worst port slack of 116.3 ps at SS and 35.8 ps at FF (s04) | `constraints/`, runs c02, c04; flat timing |
+| crossing skew | at most 44.4 ps between launch and capture registers | worst 23.1 ps at SS and 27.9 ps at FF (u_lookup0's key and hit crossings) over the eight crossings (s04; s03 44.1 ps at FF before the trims were recalibrated) | own targets |
+| partition utilization | 56% starting figure | 57.5% of the core as placed, 57.9% as routed (s04) | own targets, sign-off |
 | partition outline | about 1.6:1, pins on the spine edge | 142.614 x 228.69 um (1.604:1), 203 of 203 pins on the east edge | floorplan check, own targets |
 | channels between partitions | at most 10 um | 8.91 um | own targets |
 | top outline | near square | 459.70 x 470.61 um (1.024:1) | own targets |
-| SLVT share | at most 25% of cells | 0.5% partition, 0.3% top, 0.4% assembled (s03) | own targets |
+| SLVT share | at most 25% of cells | 0.5% partition, 0.3% top, 0.4% assembled (s04) | own targets |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as configured; `routing` passes at both levels | sign-off |
-| static IR drop | 0.4% partition, 1.6% top | partition 0.337%; top 0.733% (s03) | sign-off |
-| DRC, LVS | clean | partition: 0 beyond the stock rules on 69 of 345 windows, LVS clean; top: 0 beyond the stock rules on 442 of 2,208 windows, LVS clean (metal traced to pins; the kit has no LVS deck) (s03) | sign-off |
+| static IR drop | 0.4% partition, 1.6% top | partition 0.337%; top 0.726% (s04) | sign-off |
+| DRC, LVS | clean | partition: 0 beyond the stock rules on 69 of 345 windows, LVS clean; top: 0 beyond the stock rules on 442 of 2,208 windows, LVS clean (metal traced to pins; the kit has no LVS deck) (s04) | sign-off |
 | scan | every flop on a chain that shifts | partition 4 of 4 chains (1,050 flops); top 20 of 20 chains (7,664 flops with the partitions') | own scan simulation |
 | code coverage | lines and branches at least 90% | 100% of lines and branches at both levels | sign-off `coverage` |
 | mutants | at least 85% caught, control at least 70% | 100% and 100% at both levels (partition control 95% by its own bench alone) | sign-off `mutants` |
-| power | recorded | partition 81.9 mW; top with four partitions 355.2 mW (SRAM powers are estimates) (s03) | sign-off `power` |
-| cells | planned size, now the measured one (see the plan) | partition 12,371; top 23,614; 73,098 assembled with four partitions, 47 macros (s03) | own targets |
+| power | recorded | partition 81.9 mW; top with four partitions 355.2 mW (SRAM powers are estimates) (s04) | sign-off `power` |
+| cells | planned size, now the measured one (see the plan) | partition 12,371; top 23,547; 73,031 assembled with four partitions, 47 macros (s04) | own targets |
 
 Figures that rest on the partition's timing abstract or on the SRAMs'
 typical-only views are estimates; sign-off marks the paths that touch the
@@ -94,48 +88,45 @@ SRAMs as such.
 
 ## Open items
 
-- Crossing skew margin: with the hand-set trims, u_lookup1's hit crossing
-  at FF is 44.1 ps against 44.4 ps in s03 (35.4 ps in s02). The branch
-  trims of the four copies (`DAMAN_ACL_PARTITION_TRIM`) are figures
-  calibrated on s01's flat timing; they are not derived in the flow, and a
-  new top placement moves the top's key and hit registers under them.
-  Deriving each copy's pin target from the built tree (its top key and hit
-  registers' arrivals and the partition's insertion at SS and FF) is the
-  fix; it has not been built.
-- Detailed routing does not repeat from run to run here: s03's partition
-  route left 6,370 violations after its first pass against s02's 6,243 on
-  the same inputs and thread count (base setup +21.5 against +15.3 ps),
-  while synthesis, placement, the tree and global route matched s02's logs.
-  The cause was not looked into.
-- s03 did not run through `make signoff` to its end: its process was
-  stopped by its PID during the top's detailed route, and the rest of the
-  layout ran by the same make targets; the sign-off runs were made with
-  `--record` from the same checkout at a162bcb (pending list emptied, no
-  flow file changed). See its record.
-- Thin margins in s03: the partition's worst data slew is 317.9 ps
-  against 320 ps; the top's output setup to scan_out[2] is +13.6 ps.
+Nothing fails in s04. These are the weaknesses and the limits of what was
+checked.
+
+- The branch trims of the four copies (`DAMAN_ACL_PARTITION_TRIM`) are
+  figures set by hand from the flat timing of one layout (s03). They are
+  not derived in the flow, and a new top placement moves the top's key and
+  hit registers under them (s03 read 44.1 ps with trims set on s01). The
+  flat timing check writes `build/checks/flat/trim_advice.tsv` with the
+  trims that would balance the layout just built. Using them takes a second
+  run of the top from its tree stage.
+- The router repeats a route only for checkouts whose paths have the same
+  length. s03 and s04 gave the same partition route at 8 and 12 threads,
+  while checkouts at a path 13 characters longer gave s02's route twice.
+  Both routes pass sign-off (setup +15.3 and +22.3 ps). How the path changes
+  the route was not traced.
+- Thin margins in s04: the partition's worst data slew is 317.9 ps
+  against 320 ps, and the top's output setup to scan_out[2] is +9.3 ps.
 - The port balance delays early port registers with a BUFx4 for up to 22
-  registers of one leaf; on s02's placement (t15) that raised the clock
-  slew at TT to 56.6 ps against 60 ps. On s03's placement it changed nothing.
-- Each ECO round at the top costs about 25 minutes of detailed route for
-  any size of change (the router passes the whole die); s03's second and
-  third rounds mended 11 and 2 hold endpoints of the flow's margins.
+  registers of one leaf. On s02's placement (t15) that raised the clock
+  slew at TT to 56.6 ps against 60 ps. On s03's and s04's placements it
+  changed nothing.
+- Each ECO round at the top that changes anything costs 16 to 25 minutes of
+  detailed route for any size of change, since the router passes the whole
+  die. s04's second round mended 21 hold endpoints of the flow's margins.
 - Top DRC ran on a sample of 442 of the die's 2,208 windows, as the sign-off
-  command draws them; the other windows were not checked.
+  command draws them. The other windows were not checked.
 - The partition's flow builds against the first port budgets (60%), which
-  are tighter than the delivered rebudget; see the plan.
+  are tighter than the delivered rebudget (see the plan).
 - Flat timing of run c05 (on t08) showed the top spending more of the period
   outside the partition than the budgets in force at some key,
-  configuration and reset inputs (up to 0.612 against 0.50); timing met
+  configuration and reset inputs (up to 0.612 against 0.50). Timing met
   because each of those inputs ends on one register at the pin. No rebudget
   was made from it.
 - The top's flow repairs the hit crossing with 30 ps more hold than the
-  specification's. It is kept: in t14's flat timing the crossing's hold
-  slack at FF was +36.0 to +37.2 ps and its setup slack +348 ps or more,
-  so it costs no setup (s03: hold +35.7 ps at FF).
-- The partition's own bench is an extra bench of its sign-off; CI's bench
-  check runs only the top's bench.
-- No release has been made from s03.
+  specification's. It is kept because it costs no setup. In t14's flat
+  timing the crossing's hold slack at FF was +36.0 to +37.2 ps and its
+  setup slack +348 ps or more (s04: hold +35.8 ps at FF).
+- The partition's own bench is an extra bench of its sign-off, and CI's
+  bench check runs only the top's bench.
 
 ## Repository
 
@@ -163,8 +154,8 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
-| `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
-| `make signoff` | every level from a clean checkout to GDS (flow, sign-off's extraction, the ECO stage), the sign-off command at both levels on the final variants (partition `eco`, top `eco3`) and the own checks; fails at the end if any of them failed. Its sign-off runs compare against `runs/signoff.csv`; a run of record adds `--record` |
+| `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels (with the trim advice, which judges nothing), targets that sign-off does not measure |
+| `make signoff` | every level from a clean checkout to GDS (flow, sign-off's extraction, the ECO stage), the sign-off command at both levels on the final variants (partition `eco`, top `eco3`) and the own checks; fails at the end if any of them failed. Its sign-off runs compare against `runs/signoff.csv`; a run of record sets `SIGNOFF_RECORD=--record` |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from the signed databases, checked (`make handoff-check`); see the integration notes |
 | `make acl_lookup-layout`, `make daman_acl-layout` | a level's flow to its final database, sign-off's extraction of it (`-extract`) and the ECO stage on it (`-eco`, variant `eco`); at the top two more rounds, each on the extraction of the round before (`-extract-eco`, `-eco2`, `-extract-eco2`, `-eco3`) |
 
