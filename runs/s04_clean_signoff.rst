@@ -190,6 +190,45 @@ synthesized netlist's source attributes. How it then changes the route was
 not traced. Sign-off judges each build on its own, and the two routes of
 the partition both pass (s02 +15.3 ps, s03 and s04 +22.3 ps setup).
 
+Release 1.1
+-----------
+
+In the same build, sign-off ran once more at each level with ``--release``
+(each into its own folder, at commit 09d0cb3 with s04's runs/signoff.csv),
+and ``make handoff`` built the views::
+
+   SIGNOFF PASS acl_lookup: 29 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults
+   SIGNOFF PASS daman_acl: 30 passed; not applicable: frozen, antenna,
+                rebuilt, faults
+   record   17 and 18 of 17 and 18 items within 2% of runs/signoff.csv
+   mutants  partition: survivor 103 (control), lookup_rank6 stuck at 1;
+            control 95.0% by the design's own bench alone
+   handoff check: 22 files present, views and SDC passed
+
+At a release the partition's mutants count only the top's bench, which
+reads the partition's hit outputs in lookup cycles alone, so mutant 103
+survives it. The partition's own bench catches it in the ordinary run.
+
+The checkout was then fast-forwarded to commit fcdec92, which changes no
+file of the flow or the sign-off configuration (it adds the trim advice to
+``make checks``, this record and the documents), and ``make checks`` ran
+again on the same build. It passed with the same figures (scan 5 and 21
+passed, four-state 9, flat timing 3 of 3 in each session, 51 targets) and
+wrote the trim advice above.
+
+Sign-off's DRC checks a drawn sample of windows (69 of the partition's
+345, 442 of the top's 2,208), so it ran again on other draws of the same
+databases (``signoff run --only drc --seed N``, each into its own folder)::
+
+   partition  seeds 2, 3, 4, 5   SIGNOFF PASS, 69 windows each
+   top        seed 2             SIGNOFF PASS, 442 windows (1,421 s)
+   top        seed 3             no result: the machine was shut down
+                                 while it ran, and its log was lost
+
+The draws may overlap, and their union was not counted. Windows outside
+the draws were not checked.
+
 Not checked, and thin
 ---------------------
 

@@ -47,8 +47,13 @@ brought from 44.1 ps (s03) to 27.9 ps by trims recalibrated on s03's flat
 timing. The trims remain hand-set figures; the flat timing check now also
 prints the trims that would balance the layout just built.
 
-Release 1.0 came from the clean run s01 and was not signed off. Its tag is
-not in this repository any longer (it was on commit 1c5559e).
+Release 1.1 is the signed-off build of run s04. Its layouts
+come from commit 09d0cb3, sign-off with `--release` passes at both levels
+on them (partition 29 checks, top 30), and `make handoff` builds and checks
+the views. The tagged commit adds only the run's records, the documents and
+the trim advice of the own checks, which ran again at that commit and pass.
+Release 1.0 came from the clean run s01 and was not signed off (commit
+1c5559e; its tag is no longer in this repository).
 
 The outlines are frozen (partition die 142.614 x 228.69 um, top die
 459.702 x 470.61 um) and held by the locked limits as goals. The RTL is
@@ -113,7 +118,9 @@ checked.
   detailed route for any size of change, since the router passes the whole
   die. s04's second round mended 21 hold endpoints of the flow's margins.
 - Top DRC ran on a sample of 442 of the die's 2,208 windows, as the sign-off
-  command draws them. The other windows were not checked.
+  command draws them, and on one more draw of 442 (seed 2, s04), both
+  clean; the partition on five draws of 69 of its 345 windows, all clean.
+  The draws may overlap, and the other windows were not checked.
 - The partition's flow builds against the first port budgets (60%), which
   are tighter than the delivered rebudget (see the plan).
 - Flat timing of run c05 (on t08) showed the top spending more of the period
@@ -126,7 +133,12 @@ checked.
   timing the crossing's hold slack at FF was +36.0 to +37.2 ps and its
   setup slack +348 ps or more (s04: hold +35.8 ps at FF).
 - The partition's own bench is an extra bench of its sign-off, and CI's
-  bench check runs only the top's bench.
+  bench check runs only the top's bench. At a release only the top's bench
+  counts for the partition's mutants, and it misses one control mutant
+  (103, `lookup_rank6` stuck at 1), because the top reads the partition's
+  hit outputs only in lookup cycles. The partition's own bench catches it
+  (design review R11), and the release bar passes at 95% of control
+  mutants.
 
 ## Repository
 
