@@ -50,8 +50,9 @@ prints the trims that would balance the layout just built.
 Release 1.1 is the signed-off build of run s04. Its layouts
 come from commit 09d0cb3, sign-off with `--release` passes at both levels
 on them (partition 29 checks, top 30), and `make handoff` builds and checks
-the views. The tagged commit adds only the run's records, the documents and
-the trim advice of the own checks, which ran again at that commit and pass.
+the views. The commits after 09d0cb3 add only the run's records, the
+documents and the trim advice of the own checks, which ran again at commit
+fcdec92 on the same build and pass.
 Release 1.0 came from the clean run s01 and was not signed off (commit
 1c5559e; its tag is no longer in this repository).
 
