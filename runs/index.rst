@@ -623,3 +623,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 144,158 (68%)
      - s04_clean_signoff.rst
+   * - s05
+     - acl_lookup
+     - fcdec92 (make signoff from a clean checkout on a replaced machine)
+     - GDS after the ECO stage; SIGNOFF PASS (29); s02's route, not s04's
+     - +15.7 (sign-off, SS)
+     - 0
+     - +18.4 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 18,823 (58%)
+     - s05_clean_rebuild.rst
+   * - s05
+     - daman_acl
+     - fcdec92 (make signoff from a clean checkout on a replaced machine)
+     - GDS after three ECO rounds; SIGNOFF FAIL on record alone (cell area 3.4% under s04's), then the run of record
+     - +10.2 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on 442 windows
+     - 144,048 (68%)
+     - s05_clean_rebuild.rst

@@ -52,8 +52,8 @@ then left 6,370 violations against s02's 6,243 with the same inputs and 8
 threads, and its result differs (base setup +21.5 ps against +15.3 ps). The
 router is therefore not repeatable here from run to run; s01 and s02 had
 matched. Its cause was not looked into further.
-Run s04 later traced the difference to the checkout path's length (see its
-record).
+Run s04 later put the difference down to the checkout path's length, and
+run s05 showed that wrong (see their records).
 
 Partition
 ---------

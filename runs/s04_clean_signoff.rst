@@ -190,6 +190,11 @@ synthesized netlist's source attributes. How it then changes the route was
 not traced. Sign-off judges each build on its own, and the two routes of
 the partition both pass (s02 +15.3 ps, s03 and s04 +22.3 ps setup).
 
+Run s05 later showed this conclusion wrong: on the machine that replaced
+this one, a checkout at s04's own path and one at another path of the same
+length both took s02's route. The path's length does not decide the route
+(see the s05 record).
+
 Release 1.1
 -----------
 
