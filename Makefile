@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 PARTITION_RESULTS := build/flow/acl_lookup/results/asap7/acl_lookup/base
 TOP_RESULTS := build/flow/daman_acl/results/asap7/daman_acl/base
 CI_ABSTRACT := build/flow/daman_acl/abstract/results/asap7/acl_lookup/base
@@ -9,7 +9,7 @@ include flow/daman_acl/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: test test-function test-early test-floorplan signoff
+.PHONY: test test-function test-early test-floorplan signoff signoff-acl_lookup signoff-daman_acl
 
 # CI
 test: test-function test-early test-floorplan
@@ -43,15 +43,18 @@ test-floorplan: acl_lookup-gp
 # database, sign-off's extraction of it, the ECO stage on it, then the sign-off command at each
 # level on the eco variant and the own checks. This takes hours and runs outside CI.
 # A level that fails sign-off does not stop the other level's run or the own checks; the
-# target fails at the end if any of the three did. SIGNOFF_RECORD=--record makes the two
+# target fails at the end if any of the three did (make -k). SIGNOFF_RECORD=--record makes the two
 # sign-off runs write their figures to runs/signoff.csv (the run of record).
 SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) acl_lookup-layout
 	$(MAKE) acl_lookup-abstract
 	$(MAKE) daman_acl-layout
-	status=0; \
-	signoff run signoff/acl_lookup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/daman_acl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	$(MAKE) -k signoff-acl_lookup signoff-daman_acl checks
+
+# The sign-off command stands on lines of its own, so that 'make -n signoff' only prints it.
+signoff-acl_lookup:
+	signoff run signoff/acl_lookup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-daman_acl:
+	signoff run signoff/daman_acl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
