@@ -645,3 +645,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 144,048 (68%)
      - s05_clean_rebuild.rst
+   * - s06
+     - acl_lookup
+     - 5e6bc8e (make signoff from a clean checkout on a third machine)
+     - GDS after the ECO stage; SIGNOFF PASS (28); s03's route
+     - +22.3 (sign-off, SS)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - not printed
+     - s06_third_machine.rst
+   * - s06
+     - daman_acl
+     - 5e6bc8e (make signoff from a clean checkout on a third machine)
+     - GDS after three ECO rounds; SIGNOFF FAIL on record alone (cell area 3.3% over s05's); make checks failed (flat setup -6.9 ps, u_lookup0 crossing skew 50.1 ps)
+     - +15.3 (sign-off, SS); -6.9 (flat)
+     - -14.1 (flat)
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 beyond the stock rules on 442 windows
+     - not printed (cell area 3,213.7)
+     - s06_third_machine.rst

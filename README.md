@@ -14,12 +14,18 @@ The top level as routed in the clean run s04 (after its ECO rounds): four
 partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
-**Status: both levels are signed off (SIGNOFF PASS) by one uninterrupted
-`make signoff` from a clean checkout (run s04, release 1.1), and the own
-checks pass. On the machine that replaced s04's, the clean rebuild s05
-meets every limit at both levels and passes the own checks; its top failed
-only sign-off's record check, on its cell area, until runs/signoff.csv was
-renewed from s05.**
+**Status: release 1.1 (run s04's build) is signed off at both levels and
+its own checks pass, but a clean `make signoff` does not yet give that
+result on every machine.** On a third machine the clean rebuild s06 of
+commit 5e6bc8e gave the partition SIGNOFF PASS with s04's figures, while
+the top failed sign-off's record check (cell area 3,213.7 um2 against the
+recorded 3,110.9, 3.3% over) and `make checks` failed twice: flat setup
+-6.9 ps (`in_hdr[111]` to `header_rank[111]`) and u_lookup0's crossing
+skew, 50.1 ps against 44.4 ps. Every limit of sign-off passed at both
+levels. On the machine that replaced s04's, the clean rebuild s05 failed
+only the top's record check before runs/signoff.csv was renewed from it.
+The layouts of both levels depend on the machine that builds them (see the
+open items and `runs/s06_third_machine.rst`).
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
@@ -110,9 +116,17 @@ SRAMs as such.
 ## Open items
 
 Nothing fails in s04. In s05 the top failed only the record check, on its
-cell area, before runs/signoff.csv was renewed from it. These are the
+cell area, before runs/signoff.csv was renewed from it. In s06 the top
+failed the record check and two own checks. These are the misses, the
 weaknesses and the limits of what was checked.
 
+- s06's flat timing missed setup by 6.9 ps at `header_rank[111]`: the
+  path from `in_hdr[111]` carries three hold buffers and two wire buffers
+  (313 ps inside the die), and flat timing counts its 400 ps input delay
+  from the mean clock arrival of the whole assembled block (560.3 ps),
+  where sign-off counts it from the top's own registers and passes.
+- s06's u_lookup0 crossing skews were 50.1 ps (key) and -46.7 ps (hit) at
+  SS against 44.4 ps, with the hand-set trims (next items).
 - Sign-off's record check holds a build to one run's figures within 2%,
   and the partition's route, on which the top's repairs depend, changes
   from machine to machine (next item). s05's top came out 3.4% under s04's
