@@ -14,7 +14,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # CLOCK ARRIVALS
 source /opt/signoff/sdc.tcl
-set clk_outside  [at_mean_arrival clk]
+# Flat timing across both levels also sees the partitions' registers, so it names the top's own
+# register nearest their mean, the one that sign-off and the hand-off views pick on the top alone.
+if {[info exists ::top_reference_pin]} {
+  set clk_outside [list -clock clk -reference_pin [get_pins $::top_reference_pin]]
+} else {
+  set clk_outside [at_mean_arrival clk]
+}
 set pclk_outside [at_mean_arrival pclk]
 set clk_period   [get_property [get_clocks clk] period]
 set pclk_period  [get_property [get_clocks pclk] period]

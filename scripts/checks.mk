@@ -40,9 +40,6 @@ check-xprop:
 	grep -q "FAIL out_valid" $(CHECKS)/xprop/bad.log
 
 # FLAT TIMING
-# After the four sessions, scripts/trim_advice.py gives the branch trims that would balance each
-# copy's crossing skews on this layout (build/checks/flat/trim_advice.tsv); it judges nothing.
-DAMAN_ACL_PARTITION_TRIM ?= $(shell sed -n 's/^export DAMAN_ACL_PARTITION_TRIM ?= //p' flow/daman_acl/config.mk)
 # One session for each mode and corner: setup at SS, hold at FF, each with its own SPEF. Set
 # CHECK_SPEF= to time netlists that have no extraction yet.
 CHECK_SPEF ?= extracted
@@ -82,8 +79,6 @@ check-flat-timing:
 	  grep -E '^(PASS|FAIL|note|ports|worst|clock|  |flat timing)' $$out/flat_timing.log; \
 	  grep -q "^flat timing $$1 $$2: [0-9]* passed, 0 failed" $$out/flat_timing.log || status=1; \
 	done; \
-	scripts/trim_advice.py $(CHECKS)/flat/func_slow/clock_arrival.tsv $(CHECKS)/flat/func_fast/clock_arrival.tsv \
-	  "$(DAMAN_ACL_PARTITION_TRIM)" $(CHECKS)/flat/trim_advice.tsv || status=1; \
 	exit $$status
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE

@@ -92,8 +92,10 @@ acl_lookup-layout:
 
 # ABSTRACT
 # LEF and one Liberty view per corner, from the final database (after the ECO stage) and its
-# extracted parasitics.
+# extracted parasitics, and the clock insertion behind the clk pin at SS and FF (the mean
+# arrival at the rank 5 and rank 9 registers), from which the top derives its branch targets.
 ACL_LOOKUP_ABSTRACT := $(ACL_LOOKUP_WORK)/abstract
+ACL_LOOKUP_INSERTION := $(ACL_LOOKUP_ABSTRACT)/acl_lookup_insertion.tsv
 
 # ORFS's run target pipes the log through tee and loses the exit status, so stale views are
 # removed first and each view is tested afterwards.
@@ -106,6 +108,13 @@ acl_lookup-abstract:
 		ABSTRACT_SDC=$(ACL_LOOKUP_DIR)/abstract.sdc ABSTRACT_DIR=$(ACL_LOOKUP_ABSTRACT) &&) true
 	test -s $(ACL_LOOKUP_ABSTRACT)/acl_lookup.lef
 	$(foreach suffix,slow fast typ,test -s $(ACL_LOOKUP_ABSTRACT)/acl_lookup_$(suffix).lib &&) true
+	printf 'corner\trank5_ps\trank9_ps\n' > $(ACL_LOOKUP_INSERTION)
+	$(foreach corner,SS FF,PLATFORM_DIR=$(ACL_LOOKUP_ASAP7) INSERTION_CORNER=$(corner) \
+		PARTITION_DB=$(ACL_LOOKUP_ECO_RESULTS)/6_final.odb PARTITION_SDC=$(ACL_LOOKUP_DIR)/abstract.sdc \
+		PARTITION_SPEF=$(ACL_LOOKUP_ECO_RESULTS)/6_final.spef INSERTION_FILE=$(ACL_LOOKUP_INSERTION) \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(ACL_LOOKUP_DIR)/insertion.tcl \
+		> $(ACL_LOOKUP_ABSTRACT)/insertion_$(corner).log &&) true
+	test $$(grep -c -E '^(SS|FF)\s' $(ACL_LOOKUP_INSERTION)) -eq 2
 
 # Any ORFS target or step, e.g. ORFS_TARGETS='clean_floorplan clean_place place'.
 acl_lookup-orfs:

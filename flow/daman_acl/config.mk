@@ -79,29 +79,15 @@ export PLACE_DENSITY = 0.40
 
 # CLOCK TREE
 # The SRAMs and partitions get their clock branches and timing is repaired in the post-tree
-# hook, once the port budgets count from the built tree. The partition's insertion delay is the
-# slow corner's mean clock arrival at its rank 5 and rank 9 registers behind its clk pin
-# (partition_insertion.tcl on the routed partition and its SPEF; 183 ps after its tree).
+# hook, once the port budgets count from the built tree. Each copy's clk pin is timed so that
+# its rank 5 and rank 9 registers sit between the top's key and hit registers of its crossings
+# at SS and FF (clock_branches.tcl), from the built tree and the partition's own insertion at
+# both corners, which make acl_lookup-abstract measures on the routed partition.
 export PRE_CTS_TCL = $(FLOW_DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DAMAN_ACL_SDC = $(SDC_FILE)
-export DAMAN_ACL_PARTITION_INSERTION ?= 166
-# Trims (ps) by which each copy's pin comes later than that at the slow corner. A copy's key
-# skew (its rank 5 registers' clock less the top's key registers') and hit skew (the top's hit
-# registers' clock less its rank 9 registers') move in opposite directions as its pin moves,
-# and their sum is fixed by the top's own hit and key registers (about 25 ps at SS, 20 ps at
-# FF). A branch's delay buffers shrink more from SS to FF than the top's register tree does:
-# across the four copies of run s03 a pin 1 ps later at SS is only 0.34 to 0.6 ps later at FF,
-# so a copy whose key skew is balanced at SS has its hit skew high at FF. Each trim therefore
-# sets the SS key skew near the FF hit skew. Calibrated on the flat timing of run s03 (trims
-# 18, -14, -16, -29), whose SS key/hit and FF key/hit skews were 28.9/-2.0 and -9.9/31.0
-# (u_lookup0), 7.6/17.5 and -24.7/44.1 (u_lookup1), -1.2/27.6 and -12.9/33.5 (u_lookup2),
-# 2.7/21.2 and -4.9/22.9 ps (u_lookup3): moving the pins by 0, +20, +20 and +12 ps at SS
-# gives at most 31.0, 32.1 to 37.3, 21.5 to 26.7 and 15.7 to 18.8 ps on s03's layout (the
-# ranges for the two FF ratios), against 44.4 ps. Figures calibrated on one layout; the run
-# of record shows whether they carry over.
-export DAMAN_ACL_PARTITION_TRIM ?= u_lookup0 18 u_lookup1 6 u_lookup2 4 u_lookup3 -17
+export DAMAN_ACL_PARTITION_INSERTION ?= $(PARTITION_ABSTRACT)/acl_lookup_insertion.tsv
 # Port registers more than this (ps) before or after the register mean at SS, on the placement's
 # parasitics after the tree, are moved nearer it (port_balance.tcl), against sign-off's 44.4 ps.
 export DAMAN_ACL_PORT_BALANCE ?= 20

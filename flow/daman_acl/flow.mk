@@ -17,7 +17,7 @@ DAMAN_ACL_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: daman_acl-abstract daman_acl-insertion daman_acl-synth daman_acl-floorplan daman_acl-place \
+.PHONY: daman_acl-abstract daman_acl-synth daman_acl-floorplan daman_acl-place \
 	daman_acl-cts daman_acl-grt daman_acl-finish daman_acl-orfs daman_acl-bumps daman_acl-image \
 	daman_acl-route-image daman_acl-extract daman_acl-eco daman_acl-extract-eco daman_acl-eco2 \
 	daman_acl-extract-eco2 daman_acl-eco3 daman_acl-layout daman_acl-clean
@@ -53,13 +53,6 @@ $(DAMAN_ACL_ABSTRACT)/acl_lookup.lef: $(DAMAN_ACL_PARTITION_DB)/$(DAMAN_ACL_PART
 		do-generate_abstract
 
 daman_acl-abstract: $(DAMAN_ACL_ABSTRACT)/acl_lookup.lef
-
-# The partition's insertion delay behind its clk pin, for DAMAN_ACL_PARTITION_INSERTION.
-daman_acl-insertion: $(DAMAN_ACL_ABSTRACT)/acl_lookup.lef
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		PARTITION_DB=$(DAMAN_ACL_ABSTRACT)/$(DAMAN_ACL_PARTITION_STAGE).odb \
-		PARTITION_SDC=$(DAMAN_ACL_ABSTRACT)/$(DAMAN_ACL_PARTITION_STAGE).sdc \
-		openroad -no_init -exit $(DAMAN_ACL_DIR)/partition_insertion.tcl
 
 # TOP
 daman_acl-synth: daman_acl-abstract
