@@ -47,6 +47,7 @@ test-floorplan: acl_lookup-gp
 # sign-off runs write their figures to runs/signoff.csv (the run of record).
 SIGNOFF_RECORD ?=
 signoff:
+	FLOW_THREADS=$(FLOW_THREADS) scripts/manifest.sh build/manifest.txt
 	$(MAKE) acl_lookup-layout
 	$(MAKE) acl_lookup-abstract
 	$(MAKE) daman_acl-layout

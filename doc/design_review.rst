@@ -157,10 +157,11 @@ their ``+test`` argument in ``designs/daman_acl.json``.
        register tree's wires: crossing skew 56.4 ps against 44.4 ps (run
        c01).
      - medium
-     - Each copy's branch carries a trim from flat timing of the routed top,
-       centring the key and hit skews at both corners (run s04: worst
-       27.9 ps). The flat timing check gives the trims that would balance
-       the layout just built.
+     - The tree stage times each copy's branch from the built tree's key and
+       hit register arrivals and the partition's own insertion at SS and
+       FF, for the smallest worst skew over both corners. Hand-set trims
+       (run s04: worst 27.9 ps) missed on a third placement (run s06:
+       50.1 ps), so none remains.
      - targets ``skew/*`` from flat timing
    * - R11
      - The testbench saw the partitions only through the top's ports, so a

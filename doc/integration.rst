@@ -175,31 +175,18 @@ check (``constraints/daman_acl_io.tcl``). The partitions get a registered
 copy of the synchronized core reset, which is timed like their other inputs.
 
 ``clk`` runs up the spine centre on a trunk. The top's tree delivers each
-partition's ``clk`` pin early by the partition's insertion delay, 166 ps at
-the slow corner (``DAMAN_ACL_PARTITION_INSERTION``), less a trim for each
-copy (``DAMAN_ACL_PARTITION_TRIM``). The trims keep the key and hit
-crossings within 44.4 ps of skew at both corners. A branch's delay buffers
-shrink more from SS to FF than the top's register tree does, so a pin
-balanced at SS comes early at FF. Each trim therefore sets the copy's key
-skew at SS near its hit skew at FF. The trims in force were set from the
-flat timing of run s03, and flat timing of run s04 reads:
-
-==============  =========  ===============  ==========  ==========  ==========  ==========
-copy            trim (ps)  partition key    key skew    hit skew    key skew    hit skew
-                           regs, SS (ps)    SS (ps)     SS (ps)     FF (ps)     FF (ps)
-==============  =========  ===============  ==========  ==========  ==========  ==========
-``u_lookup0``   18         538.3            23.1        -11.5       -20.7       27.9
-``u_lookup1``   6          530.3            15.1        -6.3        -21.0       25.5
-``u_lookup2``   4          534.3            19.1        -8.9        -3.4        9.4
-``u_lookup3``   -17        505.5            -9.7        19.0        -15.7       20.1
-==============  =========  ===============  ==========  ==========  ==========  ==========
-
-Skew is the capture registers' mean clock arrival less the launch
-registers'. The top's key registers arrive at 515.2 ps at SS. The flat
-timing check also writes the trims that would balance the layout just
-built (``build/checks/flat/trim_advice.tsv``). An integrator who moves the
-top's registers or the partitions' clock branches should read it and build
-the top again from its tree stage with the trims it gives.
+partition's ``clk`` pin early by the partition's insertion delay, so that the
+key and hit crossings stay within 44.4 ps of skew at both corners. The flow
+measures the insertion on the routed partition (``make acl_lookup-abstract``
+writes ``acl_lookup_insertion.tsv`` beside the abstract: the mean clock
+arrival at the rank 5 and rank 9 registers at SS and FF). The top's tree
+stage times each copy's pin from the top's key and hit registers of that
+copy and that insertion, and writes the result to
+``reports/.../clock_branches.tsv`` (target, pin arrival at SS and FF, delay
+buffers, pin buffer and the four skews at the placement's estimate). An
+integrator who moves the top's registers or the partitions only builds the
+top again from its tree stage. Flat timing reads the built skews back from
+the extracted layout.
 
 Partition constraint set
 ------------------------
@@ -214,9 +201,9 @@ arrival. Inputs are driven by a BUFx4 and outputs load 10 fF.
 The first budgets were 60% at every group. They were replaced from flat
 timing of both levels with extracted parasitics at SS. The rule is the
 largest share of the four copies, with 0.05 of the period (44.4 ps) added
-and rounded up to the next 0.05. The margin covers the top tree's trims,
-which clock a copy up to 40 ps later and so lengthen the time outside its
-outputs. Run c02 (p04b and t05b) set key 55%, configuration 50%, reset 30%
+and rounded up to the next 0.05. The margin covers the top tree's branch
+targets, which clock a copy up to 40 ps later and so lengthen the time
+outside its outputs. Run c02 (p04b and t05b) set key 55%, configuration 50%, reset 30%
 and hit 30%, but it read each net through a partition pin with one half of
 its wire lost. Run c04 (p05, that is p04b's layout, and t06b) read the
 joined nets and set the figures in force:
@@ -383,10 +370,10 @@ build folder at commit 09d0cb3 by one ``make signoff`` with ``--record``).
 Both levels pass sign-off. Open:
 
 - Crossing skew: the worst crossing is 27.9 ps against 44.4 ps in flat
-  timing (u_lookup0's hit crossing at FF). The branch trims are set by hand
-  from one layout, and they are not derived in the flow. An integrator who
-  moves the top's registers or the partitions' clock branches must time
-  the crossings flat again and read the trim advice.
+  timing (u_lookup0's hit crossing at FF) on s04's layout, built with the
+  hand-set trims of that release. The flow now derives each branch's
+  target at the tree stage; no layout of a release has been built that way
+  yet.
 - Port skew: closed at the tree stage (21.4 ps at SS in s04). The flow's
   port balance holds the clk port registers within 20 ps of the register
   mean at the placement's estimate.

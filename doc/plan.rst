@@ -205,11 +205,18 @@ Clock
 ``clk`` enters at the south edge and runs up the spine centre. The partition
 clock pin sits in its pin group. The top's tree delivers each partition pin
 early by that partition's own insertion delay, so that key and hit registers
-on both sides of a crossing are balanced. Each copy's branch carries a trim
-from flat timing of the routed top, since delay buffers, which make up most
-of the near pair's branches, gain more at the fast corner than the register
-tree's wires (runs c01, t06). Macro clock pins hang on the register tree, not
-on a separate macro tree.
+on both sides of a crossing are balanced. The insertion is measured on the
+routed partition at SS and FF, as the mean clock arrival at its rank 5 and
+rank 9 registers behind the pin. At the tree stage each copy's pin is then
+timed from the top's own key and hit registers of that copy, as built. Delay
+buffers bring the pin within one buffer of the SS midpoint between them, and
+the pin buffer size and one delay buffer more or less are chosen for the
+smallest of the four crossing skews (key and hit, SS and FF). Both corners
+count because delay buffers, which make up most of the near pair's branches,
+gain more at the fast corner than the register tree's wires (runs c01, t06).
+No figure of the branches is entered by hand, so any placement gets its own
+targets. Macro clock pins hang on the register tree, not on a separate macro
+tree.
 
 Budgets
 -------

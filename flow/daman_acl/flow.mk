@@ -4,8 +4,10 @@ DAMAN_ACL_WORK    := $(DAMAN_ACL_ROOT)/build/flow/daman_acl
 DAMAN_ACL_RESULTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl/base
 
 FLOW_HOME    ?= /opt/orfs/flow
-# Pinned, so that runs repeat exactly: the run of record built both levels at 12.
+# Pinned, so that runs repeat exactly: the run of record built both levels at 12. OpenMP
+# loops that set no thread count of their own take theirs from OMP_NUM_THREADS.
 FLOW_THREADS ?= 12
+export OMP_NUM_THREADS = $(FLOW_THREADS)
 
 # The platform sets DONT_USE_CELLS itself, so ours must come from the command line. DFFHQx4 is
 # the only flop with a true Q and has no scan twin; SDF and ICG cells stay usable.

@@ -133,13 +133,13 @@ weaknesses and the limits of what was checked.
   cell area, so s04's build would now fail the renewed record (3.5% over).
   Which of the top's repairs make up the 566 cells was not traced.
 
-- The branch trims of the four copies (`DAMAN_ACL_PARTITION_TRIM`) are
-  figures set by hand from the flat timing of one layout (s03). They are
-  not derived in the flow, and a new top placement moves the top's key and
-  hit registers under them (s03 read 44.1 ps with trims set on s01). The
-  flat timing check writes `build/checks/flat/trim_advice.tsv` with the
-  trims that would balance the layout just built. Using them takes a second
-  run of the top from its tree stage.
+- The branch trims of the four copies were figures set by hand from the
+  flat timing of one layout (s03), and a new top placement moved the top's
+  key and hit registers under them (s06). The flow now derives each copy's
+  branch target at the tree stage from the built tree and the partition's
+  insertion at SS and FF. No release has been built with it yet; on a
+  placed test top it gave a worst crossing skew of 17.1 ps at the
+  placement's estimate (run t16).
 - The partition's detailed route is not repeatable from machine to machine,
   and its cause was not traced. Two routes of the same inputs were seen:
   s02's (first passes 6,243 and 1,283 violations) and s03's (6,370 and
@@ -207,7 +207,7 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
-| `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels (with the trim advice, which judges nothing), targets that sign-off does not measure |
+| `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
 | `make signoff` | every level from a clean checkout to GDS (flow, sign-off's extraction, the ECO stage), the sign-off command at both levels on the final variants (partition `eco`, top `eco3`) and the own checks; fails at the end if any of them failed. Its sign-off runs compare against `runs/signoff.csv`; a run of record sets `SIGNOFF_RECORD=--record` |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from the signed databases, checked (`make handoff-check`); see the integration notes |
 | `make acl_lookup-layout`, `make daman_acl-layout` | a level's flow to its final database, sign-off's extraction of it (`-extract`) and the ECO stage on it (`-eco`, variant `eco`); at the top two more rounds, each on the extraction of the round before (`-extract-eco`, `-eco2`, `-extract-eco2`, `-eco3`) |
