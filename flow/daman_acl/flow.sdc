@@ -37,3 +37,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   }
   set_clock_uncertainty -hold [expr {8 + 30}] $hit_capture_clocks
 }
+
+# PARTITION INPUT BUDGETS
+# The top must leave each partition input its budget: flat timing of run c05 found the top
+# spending up to 0.612 of the period outside at key, configuration and reset inputs whose
+# budgets are 0.55 and 0.50, met only because each ends on one register at the pin. The flow
+# bounds the top's side of those crossings by the budget, counted from the launching register's
+# clock, since the branch targets clock each copy's registers with the top's key registers.
+# The check keeps the partition view's setup time at the pin, which is a few tens of ps either
+# way. Sign-off keeps the view's own check, and flat timing reads the shares.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source $::env(PROJECT_ROOT)/constraints/acl_lookup_budgets.tcl
+  set budget_groups [list \
+    $budget_key_in {key_valid key_write key_data[*]} \
+    $budget_cfg_in {cfg_valid cfg_addr[*] cfg_wdata[*]} \
+    $budget_reset_in {rst_n}]
+  foreach {budget names} $budget_groups {
+    set pins [get_pins [lmap name $names {string cat u_lookup*/ $name}]]
+    set_max_delay [expr {$budget * $clk_period}] -ignore_clock_latency -to $pins
+  }
+}
