@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach net [lsort -unique $ties] {
+# By name, so that the cells go in the same order on every run.
+foreach name [lsort -unique [lmap net $ties {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net

@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set registers [lsort -unique $registers]
+# Sorted by name: a sort of the object handles would follow their memory addresses.
+set registers [lmap name [lsort -unique [lmap inst $registers {$inst getName}]] {$block findInst $name}]
 if {[llength $registers] == 0} {
   utl::error FLW 9220 "No registers found at the partitions' pins."
 }
