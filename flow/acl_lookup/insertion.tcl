@@ -18,6 +18,8 @@ if {[info exists ::env(PARTITION_SPEF)]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+# The timing graph is built here: a pin property asked for before it crashed the timer.
+report_worst_slack -max
 
 # RANK 5 AND RANK 9 REGISTERS
 # Rank 5 takes the key, configuration and valid pins; the hit registers of the best-way select
