@@ -9,11 +9,6 @@ FLOW_HOME   ?= /opt/orfs/flow
 FLOW_THREADS ?= 12
 export OMP_NUM_THREADS = $(FLOW_THREADS)
 
-# Every tool of the flow runs the C library's baseline maths, which every x86-64 CPU has. On a
-# CPU with FMA, glibc picks maths routines that round some results differently, and on one
-# machine that alone changed the partition's global route and its detailed route (run d01).
-export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4,-AVX,-AVX512F
-
 # The platform sets DONT_USE_CELLS itself, so ours must come from the command line. DFFHQx4 is
 # the only flop with a true Q and has no scan twin; SDF and ICG cells stay usable.
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
