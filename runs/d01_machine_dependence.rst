@@ -1,22 +1,23 @@
-d01: what makes the layout depend on the machine
-================================================
+d01: why the layout depended on the machine
+===========================================
 
 Runs s05 and s06 rebuilt the same commit on two machines and got two
 partition routes (the router's first pass left 6,243 and 6,370
 violations), and s06's top differed from s04's on the same partition. Here
 the partition ran from synthesis to the end of the router's first pass
-under one changed condition at a time, on one machine (15 CPUs, AMD EPYC,
+under one changed condition at a time, on one machine (15 CPUs, AMD EPYC
 with AVX2 and FMA), from clean clones of commit 5e6bc8e with empty build
-folders and HOMEs. Every stage's database was written as DEF and compared
-line by line with the checkout path masked (the source attributes carry it),
-as were the netlist and the global route guides.
+folders and HOMEs. Each stage's database was written as DEF and compared
+line by line with the checkout path masked (the source attributes carry
+it), as were the netlists, the global route guides and, where the DEFs
+agreed, the database files themselves.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - condition
-     - databases against e1
+     - against e1
      - first router pass
    * - e1
      - 4 threads on 4 CPUs (taskset), path /work/e1
@@ -24,42 +25,76 @@ as were the netlist and the global route guides.
      - 6,370
    * - e2
      - 4 threads on 7 CPUs
-     - equal at every stage (netlist to global route, guides)
+     - database files equal at every stage
      - 6,370
    * - e3
-     - 4 threads on 4 CPUs, a path 13 characters longer
-     - equal at every stage
+     - a path 13 characters longer
+     - DEF equal at every stage, guides equal
      - 6,370
-   * - r3
-     - e1's global route, routed at 3 threads
+   * - r3, r4
+     - e1's global route, routed at 3 threads, and at 4 threads on one CPU
      - same input
-     - 6,370
+     - 6,370, 6,370
    * - e4
-     - as e1, with glibc's FMA and AVX maths routines switched off
-       (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4,-AVX,-AVX512F``)
-     - equal to 4_1_cts; at 5_1_grt the supply nets list eight endcap pins
-       in another order, the guides are equal
+     - one more environment variable (``GLIBC_TUNABLES``)
+     - DEF equal to 4_1_cts, database files differ from 2_1_floorplan on;
+       at 5_1_grt the supply nets list eight endcap pins in another order
      - 6,243
+   * - g1, g2
+     - global route again from e1's 4_1_cts, without and with that variable
+     - 5_1_grt equal to e1's
+     -
+   * - g3
+     - global route again from e4's 4_1_cts
+     - 5_1_grt equal to e4's
+     -
 
-The thread count, the number of CPUs that a run may use and the checkout
-path change nothing. The maths routines do: glibc picks, at run time, FMA
-versions of exp, log, pow, sin and the like on a CPU that has FMA and AVX2,
-and these round some results differently (a test program that hashed 20
-million results of each function gave other hashes for all six with the
-tunable set). With the baseline routines this machine gives the route that
-s05 gave on its machine; with the FMA routines it gives s03's, s04's and
-s06's. A machine's CPU model therefore decides the route. s01 and s02
-(6,243) and s03 and s04 (6,370) came from one machine at other commits, so
-that pair does not contradict it, but which CPU each machine had was not
-recorded.
+The thread count, the CPU count, the run's speed and the checkout path did
+not change the route, and the global route stage gave the same result for
+the same database every time. What differed was the database that e4 took
+into it, from the floorplan on, in something that DEF does not show. Forty
+instances and forty nets created on each 2_1_floorplan took these ids::
+
+   e1, e2   instances 7800 7798 7801 7799 7797 6731 7806 ...
+   e4       instances 7801 7799 7797 7800 7798 6731 7806 ...
+
+The five freed ids are those of the tie cells and nets that
+``flow/common/scan_swap.tcl`` removes from the clock gates' test enables,
+and it removed them in the order of their sorted object handles, that is of
+their memory addresses. The addresses follow everything the process
+allocated before, the environment and the paths among it, so one more
+environment variable or a longer path can change the order. The ids that
+the next repairs then take follow that order, and with them the order in
+which later steps visit cells and pins. The floorplan step alone, run again
+with the script of 5e6bc8e and with the script sorted by name::
+
+   script        no extra variable (6 runs)   X=1, a 29-, a 64-character variable,
+                                               GLIBC_TUNABLES (1 run each)
+   by handle     7801 7799 7797 7800 7798     7800 7798 7801 7799 7797
+   by name       7801 7800 7799 7798 7797     7801 7800 7799 7798 7797
+
+s01 to s06 each took one of the two orders, which machine and environment
+decided, and with it one of the two routes.
+
+The top had the same fault in ``flow/daman_acl/regions.tcl``, which sorted
+the handles of the fence's 272 registers. Two top runs to the clock tree
+that differed in CPU count and path (t1 and t2, see t16) listed them in two
+orders, and detailed placement then put 7,954 of 25,175 cells elsewhere.
+With the names sorted, two such runs (t3 on 15 CPUs at /work/t3, t4 on 6
+CPUs at a path 13 characters longer) gave equal databases through the
+clock tree stage, branch targets included.
 
 Fix
 ---
 
-Both levels' flows now export ``GLIBC_TUNABLES`` with those features off,
-so every tool of the flow runs the baseline routines that every x86-64 CPU
-has, and ``OMP_NUM_THREADS`` equal to ``FLOW_THREADS``. ``make signoff``
-writes ``build/manifest.txt`` first: commit, tool versions and binary
-hashes, a hash of the flow scripts, the CPU model and its vector flags, and
-the CPU counts, so that two builds that differ can be told apart by what
-they ran on.
+Both scripts now sort by name. ``OMP_NUM_THREADS`` follows
+``FLOW_THREADS``, though no OpenMP step was found to depend on it. ``make
+signoff`` writes ``build/manifest.txt`` first (commit, tool versions and
+binary hashes, a hash of the flow scripts, the CPU model and flags, the CPU
+counts and thread settings), so that two builds that differ can be told
+apart by what they ran on.
+
+A first reading of e4 put the difference down to glibc's FMA maths
+routines, which the tunable switches off (a test program did get other
+results from them), and the flow pinned them for a while. Runs g1 to g3
+showed that the routines change nothing here; the pin was withdrawn.

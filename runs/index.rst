@@ -667,3 +667,25 @@ setup, unless the record says otherwise.
      - 0 beyond the stock rules on 442 windows
      - not printed (cell area 3,213.7)
      - s06_third_machine.rst
+   * - d01
+     - acl_lookup
+     - 5e6bc8e, 7a86fbb, 7a6e948
+     - first router pass, under one changed condition at a time
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6,370 or 6,243 (first pass)
+     - not read
+     - d01_machine_dependence.rst
+   * - t16
+     - daman_acl
+     - 011c2c9, e88e69e (on a partition after its clock tree)
+     - clock tree, derived branch targets
+     - +0.8 (flow, SS)
+     - 0
+     - +10.4 (flow)
+     - not routed
+     - not routed
+     - not read
+     - t16_branch_targets.rst
