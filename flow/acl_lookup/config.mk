@@ -62,7 +62,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/supply_connect.tcl
+# Spare clusters follow global placement, and spares.tcl joins the supplies after them. One
+# cluster of eleven spares and a tie goes with every 600 movable cells, so the 9,012 at global
+# placement give 15 clusters and 180 cells, 1.4% of the routed cells (12,371 in run s05).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/spares.tcl
+export SPARE_LOGIC_PER_CLUSTER = 600
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

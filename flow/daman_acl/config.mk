@@ -70,6 +70,16 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DESIGN_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DESIGN_DIR)/scan.tcl
+# Spare clusters as in the partition, 23 from the 13,974 movable cells at global placement.
+# Six more serve the next release's ECO, four along the output header registers and two beside
+# the action table's read data. The 29 clusters hold 348 cells, 1.5% of the routed cells
+# (22,981 in run s05).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/spares.tcl
+export SPARE_LOGIC_PER_CLUSTER = 600
+export SPARE_NEAR_REGISTERS = out_hdr* out_valid*
+export SPARE_NEAR_REGISTER_CLUSTERS = 4
+export SPARE_NEAR_PINS = u_action_table.u_macro/rd_out*
+export SPARE_NEAR_PIN_CLUSTERS = 2
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DESIGN_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
