@@ -302,7 +302,8 @@ if {$mode eq "func" && $corner eq "slow"} {
   puts "time outside the partition ports (ps, share of the period):"
   foreach copy $copies {
     set registers {}
-    foreach cell [all_registers -cells] {
+    # Clocked by clk only: the spare flops' clock is tied off.
+    foreach cell [all_registers -clock clk -cells] {
       if {[string match "$copy/*" [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
         lappend registers $cell
       }

@@ -33,7 +33,10 @@ proc macro_clock_register_mean {} {
   foreach pin [all_registers -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {$cell in $::macro_clock_masters || [string match ICG* $cell]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    # Spare flops have their clock tied off, so no arrival.
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
     incr count
   }
   return [expr {$sum / $count}]
