@@ -28,6 +28,10 @@ check-scan:
 		openroad -exit -no_splash -threads 4 tests/cases/cut_scan_link.tcl > $(CHECKS)/scan/cut_link_odb.log 2>&1
 	! scripts/scan_shift_sim.sh acl_lookup $(CHECKS)/scan/cut_link.odb "" $(CHECKS)/scan/cut_link > $(CHECKS)/scan/cut_link.log
 	grep -q "FAIL chain" $(CHECKS)/scan/cut_link.log
+	ODB=$(CHECK_PARTITION_ODB) BAD_ODB=$(CHECKS)/scan/untied_spare.odb \
+		openroad -exit -no_splash -threads 4 tests/cases/untied_spare_flop.tcl > $(CHECKS)/scan/untied_spare_odb.log 2>&1
+	! scripts/scan_shift_sim.sh acl_lookup $(CHECKS)/scan/untied_spare.odb "" $(CHECKS)/scan/untied_spare > $(CHECKS)/scan/untied_spare.log
+	grep -q "FAIL flops" $(CHECKS)/scan/untied_spare.log
 
 # FOUR-STATE SIMULATION
 check-xprop:

@@ -110,16 +110,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $table
 
 # FLOPS ON NO CHAIN
+# Spare flops (spare_*) are left out when their clock comes from a tie cell; any other flop
+# must shift through a chain.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  lassign [driver $net] kind source
+  expr {$kind eq "pin" && [string match TIE* [[[$source getInst] getMaster] getName]]}
+}
+
 set flops 0
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDFH* [$master getName]]} {
+    if {[string match spare_* [$inst getName]] && [tied [$inst findITerm CLK]]} {
+      lappend spares [$inst getName]
+      continue
+    }
     incr flops
   } elseif {[$master isBlock] && [$inst findITerm "scan_out\[0\]"] ne "NULL"} {
     incr flops $partition_flops
   }
 }
 puts "trace: $chains chains, $broken broken, $on_chain of $flops scan flops on a chain"
+puts "trace: [llength $spares] spare flops with a tied clock left out: [lsort -dictionary $spares]"
 set table [open $out_dir/chains.txt a]
 puts $table "flops $flops"
 close $table

@@ -3,12 +3,15 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # A link is any scan flop whose SI is driven from inside the block, straight from a QN or
-# through hold buffers (the routed partition buffers most of its links), not from a port.
+# through hold buffers (the routed partition buffers most of its links), not from a port or
+# a spare cluster's tie.
 set links {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
   lappend links $inst
 }
 if {[llength $links] < 101} {
