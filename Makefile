@@ -26,6 +26,7 @@ test-early: acl_lookup-place
 	signoff run signoff/daman_acl.toml --early $(TOP_RESULTS)/1_2_yosys.v -D abstract=$(CI_ABSTRACT) -j $(SIGNOFF_JOBS)
 
 test-floorplan: acl_lookup-gp
+	mkdir -p build/ci
 	LEVEL=acl_lookup ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb CONFIG=flow/acl_lookup/config.mk \
 		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 	ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb BAD_ODB=build/ci/bad_floorplan.odb \
@@ -33,6 +34,11 @@ test-floorplan: acl_lookup-gp
 	! LEVEL=acl_lookup ODB=build/ci/bad_floorplan.odb CONFIG=flow/acl_lookup/config.mk \
 		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > build/ci/bad_floorplan.log
 	grep -q "FAIL macros/orientation" build/ci/bad_floorplan.log
+	ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb BAD_ODB=build/ci/loose_spare.odb \
+		openroad -exit -no_splash -threads 1 tests/cases/loose_spare.tcl
+	! LEVEL=acl_lookup ODB=build/ci/loose_spare.odb CONFIG=flow/acl_lookup/config.mk \
+		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > build/ci/loose_spare.log
+	grep -q "FAIL spares/fixed" build/ci/loose_spare.log
 	ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb \
 		openroad -exit -no_splash -threads 1 tests/cases/ladder_trim.tcl > build/ci/ladder_trim.log
 	grep -q "PASS ladder guard stopped on the untrimmed ladders" build/ci/ladder_trim.log

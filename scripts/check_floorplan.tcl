@@ -89,7 +89,9 @@ result outline/aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}]
   "[um [$die dx]] x [um [$die dy]] um, height/width [format %.3f $aspect], range $aspect_low to $aspect_high"
 
 # UTILIZATION
+# Spare cells count as cells.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -102,13 +104,46 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 result placement/placed [expr {$unplaced == 0}] "$unplaced instances not placed"
 result placement/utilization [expr {$utilization >= $utilization_min}] \
-  "[format %.1f [expr {100 * $utilization}]]% of the core, at least [format %.0f [expr {100 * $utilization_min}]]%"
+  "[format %.1f [expr {100 * $utilization}]]% of the core, of which spare cells [format %.2f [expr {100 * $spare_area / $core_area}]]%,\
+  at least [format %.0f [expr {100 * $utilization_min}]]%"
+
+# SPARES
+# Every spare cell is fixed and do-not-touch, and each input is on a do-not-touch net from a tie.
+set spares 0
+set loose {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spares
+  set faults {}
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend faults [string tolower [$inst getPlacementStatus]]
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend faults touchable
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]] || ![$net isDoNotTouch]} {
+      lappend faults "[[$iterm getMTerm] getName] not tied"
+    }
+  }
+  if {[llength $faults]} {
+    lappend loose "[$inst getName] ([join $faults {, }])"
+  }
+}
+result spares/fixed [expr {$spares > 0 && [llength $loose] == 0}] \
+  "$spares spare cells, [llength $loose] of them not fixed, do-not-touch and tied [lrange $loose 0 2]"
 
 # PIN SIDES
 set misplaced {}
@@ -288,16 +323,20 @@ if {$level eq "acl_lookup"} {
 # SCAN
 set plain_flops {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     lappend plain_flops [$inst getName]
   } elseif {[string match SDF* $master]} {
     incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    }
   }
 }
 result scan/flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
-  "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
+  "$scan_flops scan flops ($spare_flops spares), [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
 
 set unstitched {}
 set stitched 0

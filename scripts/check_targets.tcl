@@ -29,6 +29,7 @@ foreach {level path} $levels {
   odb::read_db $db $path
   set cells 0
   set slvt 0
+  set spares 0
   foreach inst [[[$db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -37,11 +38,14 @@ foreach {level path} $levels {
     if {[string match *_SL $name]} {
       incr slvt
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
   }
   odb::dbDatabase_destroy $db
   set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
   result vt/$level [expr {$cells > 0 && $share <= 25.0}] \
-    "$slvt of $cells cells SLVT, [format %.1f $share]%, at most 25%"
+    "$slvt of $cells cells SLVT, [format %.1f $share]%, at most 25% ($spares of the cells are LVT spares)"
   set copies [expr {$level eq "acl_lookup" ? 4 : 1}]
   incr chip_cells [expr {$copies * $cells}]
   incr chip_slvt [expr {$copies * $slvt}]
