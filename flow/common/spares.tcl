@@ -12,6 +12,8 @@ namespace eval ::spares {
   variable row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   variable spans [dict create]
   variable blocked [dict create]
+  variable logic_rows [dict create]
+  variable reach [ord::microns_to_dbu 5.0]
   variable cells {}
   variable nets {}
 }
@@ -107,16 +109,41 @@ proc ::spares::free {y} {
   return $free
 }
 
-# The free site nearest a target for the cluster's lower left corner, as {x y}.
+# The area of placed logic under a cluster at x y. Cells are not on rows yet, so each one is
+# listed under every row that it overlaps.
+proc ::spares::covered {x y} {
+  variable logic_rows
+  variable cluster_width
+  variable row_height
+  set area 0
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    if {![dict exists $logic_rows $row_y]} continue
+    foreach cell [dict get $logic_rows $row_y] {
+      lassign $cell x0 y0 x1 y1
+      set width [expr {min($x1, $x + $cluster_width) - max($x0, $x)}]
+      set height [expr {min($y1, $row_y + $row_height) - max($y0, $row_y)}]
+      if {$width > 0 && $height > 0} {
+        incr area [expr {$width * $height}]
+      }
+    }
+  }
+  return $area
+}
+
+# The place for a cluster's lower left corner, as {x y}. Within the reach of the target it is
+# the free place that covers the least logic, so that detailed placement moves the fewest cells
+# off it; beyond the reach, the nearest free place.
 proc ::spares::site {target_x target_y} {
   variable cluster_width
   variable site_width
   variable row_height
   variable spans
+  variable reach
   set best ""
-  set best_cost -1
+  set best_cost {}
   set half [expr {$cluster_width / 2}]
   foreach y [lsort -integer [dict keys $spans]] {
+    set rise [expr {abs($y + $row_height - $target_y)}]
     set upper [free [expr {$y + $row_height}]]
     foreach lower [free $y] {
       foreach span $upper {
@@ -125,17 +152,40 @@ proc ::spares::site {target_x target_y} {
         set low [expr {(($low + $site_width - 1) / $site_width) * $site_width}]
         set high [expr {($high / $site_width) * $site_width}]
         if {$high < $low} continue
-        set x [expr {round(double($target_x - $half) / $site_width) * $site_width}]
-        set x [expr {min(max($x, $low), $high)}]
-        set cost [expr {abs($x + $half - $target_x) + abs($y + $row_height - $target_y)}]
-        if {$best_cost < 0 || $cost < $best_cost} {
-          set best [list $x $y]
-          set best_cost $cost
+        set nearest [expr {round(double($target_x - $half) / $site_width) * $site_width}]
+        set places [list [expr {min(max($nearest, $low), $high)}]]
+        if {$rise <= $reach} {
+          set first [expr {max($low, $nearest - ($reach / $site_width) * $site_width)}]
+          set last [expr {min($high, $nearest + $reach)}]
+          for {set x $first} {$x <= $last} {incr x [expr {4 * $site_width}]} {
+            lappend places $x
+          }
+        }
+        foreach x $places {
+          set distance [expr {abs($x + $half - $target_x) + $rise}]
+          if {$distance <= $reach} {
+            set cost [list 0 [covered $x $y] $distance]
+          } else {
+            set cost [list 1 0 $distance]
+          }
+          if {$best eq "" || [::spares::lower $cost $best_cost]} {
+            set best [list $x $y]
+            set best_cost $cost
+          }
         }
       }
     }
   }
   return $best
+}
+
+proc ::spares::lower {cost other} {
+  foreach a $cost b $other {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
 }
 
 proc ::spares::orient {x y} {
@@ -195,6 +245,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
     lappend logic $inst
+  }
+}
+set row_height $::spares::row_height
+foreach inst $logic {
+  set box [$inst getBBox]
+  set row_y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
+  for {} {$row_y < [$box yMax]} {incr row_y $row_height} {
+    dict lappend ::spares::logic_rows $row_y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 set bin [ord::microns_to_dbu 10.0]
