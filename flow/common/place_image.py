@@ -1,3 +1,4 @@
+import fnmatch
 import os
 
 import pya
@@ -9,6 +10,7 @@ lefdef.lef_files = os.environ["IMAGE_LEFS"].split()
 lefdef.produce_cell_outlines = True
 lefdef.produce_obstructions = True
 lefdef.macro_resolution_mode = 1
+lefdef.instance_property_name = "name"
 
 view = pya.LayoutView()
 view.load_layout(os.environ["IMAGE_DEF"], options, True)
@@ -17,6 +19,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier_levels = 3
+
+# MARKED INSTANCES
+# IMAGE_MARK (an instance name pattern, e.g. spare_*) draws a red box 3 um around each match,
+# since a spare cluster is only two rows high.
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+mark = layout.layer(200, 0)
+if os.environ.get("IMAGE_MARK"):
+    margin = int(3.0 / layout.dbu)
+    for instance in top.each_inst():
+        if fnmatch.fnmatchcase(str(instance.property("name")), os.environ["IMAGE_MARK"]):
+            top.shapes(mark).insert(instance.bbox().enlarged(margin, margin))
 
 # LAYERS
 # Standard cells show through their threshold-voltage implant obstructions, which only they
@@ -32,6 +46,7 @@ styles = [
     ("18/3@1", 0xC0C0C0, 0),
     ("20/0@1", 0xD04040, 1),
     ("22/0@1", 0x30A030, 1),
+    ("200/0@1", 0xE00000, 0),
 ]
 view.clear_layers()
 for source, color, dither in styles:
@@ -43,7 +58,7 @@ for source, color, dither in styles:
     view.insert_layer(view.end_layers(), props)
 
 # PICTURE
-box = view.cellview(0).layout().top_cell().bbox()
+box = top.bbox()
 width = 900
 view.zoom_fit()
 view.save_image(os.environ["IMAGE_FILE"], width, int(width * box.height() / box.width()))
