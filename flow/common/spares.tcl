@@ -64,10 +64,17 @@ proc ::spares::block_box {x0 y0 x1 y1} {
   }
 }
 
+# SPARE_MACRO_KEEPOUT (um), where set, keeps clusters that far from every macro, beyond its halo.
+set keepout 0
+if {[env_var_exists_and_non_empty SPARE_MACRO_KEEPOUT]} {
+  set keepout [ord::microns_to_dbu $::env(SPARE_MACRO_KEEPOUT)]
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     set box [$inst getBBox]
-    ::spares::block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set margin [expr {[[$inst getMaster] isBlock] ? $keepout : 0}]
+    ::spares::block_box [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   }
 }
 foreach region [$block getRegions] {
