@@ -67,6 +67,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 # placement give 15 clusters and 180 cells, 1.4% of the routed cells (12,371 in run s05).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/spares.tcl
 export SPARE_LOGIC_PER_CLUSTER = 600
+# Clusters stay 10 um from the macros, out of the compare channel: with four clusters there the
+# key nets detoured at global route, to -197 ps against -20 ps without spares (run p11).
 export SPARE_MACRO_KEEPOUT = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DESIGN_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DESIGN_DIR)/scan.tcl
-# Spare clusters as in the partition, 23 from the 13,974 movable cells at global placement.
+# Spare clusters as in the partition, 23 from the 13,559 movable cells at global placement.
 # Six more serve the next release's ECO, four along the output header registers and two beside
 # the action table's read data. The 29 clusters hold 348 cells, 1.5% of the routed cells
 # (22,981 in run s05).
