@@ -233,7 +233,8 @@ static IR drop                             0.4% in the partition, 1.6% at the to
 Vt                                         LVT first (flops and clock tree), SLVT only by repair, at most
                                            25% of cells, aim at 15%
 cells                                      12,364 per partition, 23,573 at the top, 73,029 as placed
-                                           over all levels, 47 macros (run c05); see Size
+                                           over all levels, 47 macros (run c05); see Size. Spare
+                                           cells come on top of these (see Spare cells)
 =========================================  ==============================================================
 
 The partition budgets in force are those of
@@ -279,6 +280,9 @@ macros as placed                    39                    47                    
 cells per partition                 about 20,000          12,364                   c05 (p08e)
 cells at the top                    about 13,000          23,573                   c05 (t08)
 cells as placed over all levels     about 93,000          73,029                   c05
+spare cells per partition           none                  180 (15 clusters)        p11
+spare cells at the top              none                  348 (29 clusters)        t16
+spare cells as placed               none                  1,068                    p11, t16
 ==================================  ====================  =======================  ==========
 
 The macro count follows from the organisation: one 64x256 macro per way
@@ -298,7 +302,111 @@ link at the top is a bare wire with a hold check (runs t01, t05).
 
 WAYS was raised to 10 after r01 because it is the accepted value nearest
 the planned size. Every cell serves the function, and nothing is added to
-reach the estimate.
+reach the estimate. The spare cells are counted apart, since they serve
+only later metal-only changes.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix can later
+be made by changing metal alone. The next release makes such an ECO at the
+top with the spares beside the output header registers and the action
+table's read data.
+
+Spares come in clusters of eleven cells and one tie, all LVT and sized to
+drive a few hundred microns of wire:
+
+===========  =====  ===================================================
+cell         count  use
+===========  =====  ===================================================
+INVx4        2      inverter, or the complement of a mux select
+NAND2x2      2
+NOR2x2       2
+AO21x2       1
+OA21x2       1
+XOR2x2       1
+AO22x2       1      2:1 mux, with one of the inverters on its select
+SDFHx2       1      scan flop
+TIELOx1      1      holds every input of the cluster low
+===========  =====  ===================================================
+
+The kit has no mux cell, so an ECO builds a 2:1 mux from the AO22 and an
+inverter. A cluster stands on two rows, 3.24 um wide, and takes 1.69 um2.
+Every input is tied low, the flop's clock, data, scan input and scan enable
+too, and every output is left open. None of these cells is on the flow's
+don't-use list.
+
+We place one cluster for every 600 movable cells at global placement. The
+core is cut into 10 um bins and taken row by row, and a cluster goes to the
+bin where the running count passes each further share of 600 cells. Dense
+logic therefore gets more spares. Within 5 um of the centre of that bin's
+logic, the cluster takes the free place that covers the least logic, so
+that detailed placement moves few cells. The top adds four clusters along
+the output header registers (``out_hdr``, ``out_valid``), one for each
+quarter of them from south to north, and two beside the action table's
+``rd_out`` pins.
+
+In the partition the clusters keep 10 um from every macro. The compare
+channel is 15 um wide between two macro pin edges and carries the key
+fanout, and with four clusters in it the global route detoured key nets and
+setup at global route fell to -197 ps, against -20 ps without spares (run
+p11). Those clusters now stand at the channel's ends.
+
+===================================  ==============  ==============  ==============
+item                                 partition       top             as placed
+===================================  ==============  ==============  ==============
+movable cells at global placement    9,012           13,559
+clusters                             15              23 + 6          89
+spare cells                          180             348             1,068
+spare cell area                      25.4 um2        49.1 um2        150.5 um2
+share of the routed cells            1.4%            1.5%
+share of the routed cell area        1.6%            1.6%
+utilization added                    0.08 points     0.02 points
+===================================  ==============  ==============  ==============
+
+The shares are taken against the routed cells of run s05 (12,371 cells and
+1,592 um2 in the partition, 22,981 cells and 3,111 um2 at the top).
+
+The clusters are placed by ``flow/common/spares.tcl``, the flow's hook after
+global placement at both levels. At that point the bins hold the final
+spread of the logic and the output registers stand where they stay, and
+detailed placement still has to legalize the logic around the clusters.
+Each cluster is snapped to the site and row grid on two rows that exist, so
+it never lies over a macro or its halo, and it is kept clear of fixed cells,
+of regions (the top's spine centre fence) and of placement blockages.
+
+=========================================  ==================  ==================
+run p11 (partition), t16 (top)             with spares         without spares
+=========================================  ==================  ==================
+partition, detailed placement moves        2,153 um, 32.8 max  2,134 um, 32.8 max
+partition, setup after the tree            +17.1 ps            +15.5 ps
+partition, setup at global route           +16.6 ps            -19.6 ps
+top, detailed placement moves              2,350 um, 9.2 max   2,347 um, 9.2 max
+=========================================  ==================  ==================
+
+Detailed placement is legal at both levels, and the global route has no
+overflow. Both columns start from the same global placement, which the
+spares follow.
+
+Every spare is fixed and do-not-touch, and so is its tie net. Detailed
+placement moves the logic around them, and repair and the clock tree skip
+them. In runs p11 and t16 every spare kept its cell, place, orientation and
+nets from global placement to the global route (partition) and to the
+clock tree (top). The ECO stage moves only cells that are placed, not
+fixed, and fill fills around fixed cells, but neither has run with spares
+yet. The database refuses to connect a pin of a do-not-touch cell or net
+(ODB-0369, ODB-0373), so a later script that reaches a spare stops with an
+error rather than changing it. The ECO that uses a spare clears both flags
+first.
+
+Scan chains are stitched before the spares exist, so the spare flops stay
+off every chain, and the scan shift check lists them as the flops it leaves
+out. Their tied clock gives them no clock arrival, so the flow's scripts
+that average register clock arrivals leave them out. The floorplan check
+holds every spare fixed, do-not-touch and tied, and reports the spares'
+share of the utilization. Sign-off judges constant outputs at the design's
+ports only, so the spares need no ``[[allow]]`` entry, and one that matches
+nothing fails the structure check.
 
 Risks
 -----
