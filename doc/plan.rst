@@ -350,7 +350,8 @@ In the partition the clusters keep 10 um from every macro. The compare
 channel is 15 um wide between two macro pin edges and carries the key
 fanout, and with four clusters in it the global route detoured key nets and
 setup at global route fell to -197 ps, against -20 ps without spares (run
-p11). Those clusters now stand at the channel's ends.
+p11). Three of those clusters now stand at the channel's ends and the
+fourth in the port strip.
 
 ===================================  ==============  ==============  ==============
 item                                 partition       top             as placed

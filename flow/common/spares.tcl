@@ -64,7 +64,7 @@ proc ::spares::block_box {x0 y0 x1 y1} {
   }
 }
 
-# SPARE_MACRO_KEEPOUT (um), where set, keeps clusters that far from every macro, beyond its halo.
+# SPARE_MACRO_KEEPOUT (um), where set, keeps clusters that far from every macro's edge.
 set keepout 0
 if {[env_var_exists_and_non_empty SPARE_MACRO_KEEPOUT]} {
   set keepout [ord::microns_to_dbu $::env(SPARE_MACRO_KEEPOUT)]
