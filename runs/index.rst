@@ -645,3 +645,47 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on 442 windows
      - 144,048 (68%)
      - s05_clean_rebuild.rst
+   * - p11a
+     - acl_lookup
+     - 53b1de3 (spares at the nearest free place, from s05's synthesis and floorplan)
+     - global route
+     - -271.1
+     - -3,223
+     - +25.0 (repair)
+     - 0
+     - not routed
+     - 18,936 (58%)
+     - p11_spare_cells.rst
+   * - p11b
+     - acl_lookup
+     - b35dc0b (spares on the least covered place within 5 um)
+     - global route
+     - -197.3
+     - -1,094
+     - +25.0 (repair)
+     - 0
+     - not routed
+     - 18,917 (58%)
+     - p11_spare_cells.rst
+   * - p11c
+     - acl_lookup
+     - 2eba912 (spares 10 um clear of the macros)
+     - global route
+     - +16.6
+     - 0
+     - +25.0 (repair)
+     - 0
+     - not routed
+     - 18,857 (58%)
+     - p11_spare_cells.rst
+   * - t16
+     - daman_acl
+     - b35dc0b (spares; partition abstract from 3_place, as in CI)
+     - clock tree; global route stops with GRT-0116 with or without spares
+     - -55.8 (estimate)
+     - not read
+     - -98.4 (estimate)
+     - not routed
+     - not routed
+     - 143,342 (68%)
+     - p11_spare_cells.rst
