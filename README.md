@@ -140,15 +140,17 @@ weaknesses and the limits of what was checked.
   insertion at SS and FF. No release has been built with it yet; on a
   placed test top it gave a worst crossing skew of 17.1 ps at the
   placement's estimate (run t16).
-- The partition's detailed route is not repeatable from machine to machine,
-  and its cause was not traced. Two routes of the same inputs were seen:
-  s02's (first passes 6,243 and 1,283 violations) and s03's (6,370 and
-  1,400). On one machine s03 and s04 gave s03's route at 8 and 12 threads,
-  and a checkout at a path 13 characters longer gave s02's. On the machine
-  that replaced it, s05 and a checkout at s04's own path both gave s02's
-  route, with the same netlist, placement and tree logs as each other, so
-  the checkout path's length does not decide it (as the s04 record first
-  concluded). Both routes pass sign-off (s02 +15.3 ps, s04 +22.3 ps setup).
+- The layouts of s01 to s06 depended on the machine and its environment
+  because two of the flow's scripts sorted database objects by their
+  handles, that is by memory address (run d01): the partition's
+  `scan_swap.tcl` freed five ids in that order, which set the ids of
+  later repairs and with them the route (6,243 or 6,370 violations after
+  the router's first pass), and the top's `regions.tcl` listed its fence
+  in that order, which moved 7,954 cells in detailed placement. Both now
+  sort by name, and runs that differed in CPU count, checkout path and
+  environment give equal databases (the partition through its first router
+  pass, the top through its clock tree). No full build has been made with
+  the fix yet, so no two machines' full builds have been compared.
 - Thin margins in s04: the partition's worst data slew is 317.9 ps
   against 320 ps, and the top's output setup to scan_out[2] is +9.3 ps.
 - The port balance delays early port registers with a BUFx4 for up to 22
