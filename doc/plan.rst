@@ -288,8 +288,8 @@ cells per partition                 about 20,000          12,364                
 cells at the top                    about 13,000          23,573                   c05 (t08)
 cells as placed over all levels     about 93,000          73,029                   c05
 spare cells per partition           none                  180 (15 clusters)        p11
-spare cells at the top              none                  348 (29 clusters)        t16
-spare cells as placed               none                  1,068                    p11, t16
+spare cells at the top              none                  348 (29 clusters)        t17
+spare cells as placed               none                  1,068                    p11, t17
 ==================================  ====================  =======================  ==========
 
 The macro count follows from the organisation: one 64x256 macro per way
@@ -384,7 +384,7 @@ it never lies over a macro or its halo, and it is kept clear of fixed cells,
 of regions (the top's spine centre fence) and of placement blockages.
 
 =========================================  ==================  ==================
-run p11 (partition), t16 (top)             with spares         without spares
+run p11 (partition), t17 (top)             with spares         without spares
 =========================================  ==================  ==================
 partition, detailed placement moves        2,153 um, 32.8 max  2,134 um, 32.8 max
 partition, setup after the tree            +17.1 ps            +15.5 ps
@@ -398,7 +398,7 @@ spares follow.
 
 Every spare is fixed and do-not-touch, and so is its tie net. Detailed
 placement moves the logic around them, and repair and the clock tree skip
-them. In runs p11 and t16 every spare kept its cell, place, orientation and
+them. In runs p11 and t17 every spare kept its cell, place, orientation and
 nets from global placement to the global route (partition) and to the
 clock tree (top). The ECO stage moves only cells that are placed, not
 fixed, and fill fills around fixed cells, but neither has run with spares
