@@ -84,10 +84,16 @@ With the names sorted, two such runs (t3 on 15 CPUs at /work/t3, t4 on 6
 CPUs at a path 13 characters longer) gave equal databases through the
 clock tree stage, branch targets included.
 
+With the fix (commit 7a6e948), two runs from synthesis to the first router
+pass, n1 (4 CPUs, path /work/n1) and n2 (4 other CPUs, one more
+environment variable, a path 17 characters longer), gave equal DEFs at
+every stage, equal guides, the same ids for new objects at 4_1_cts, and
+6,370 violations after the first pass each.
+
 Fix
 ---
 
-Both scripts now sort by name. ``OMP_NUM_THREADS`` follows
+Both scripts now sort by name (n1 and n2 above). ``OMP_NUM_THREADS`` follows
 ``FLOW_THREADS``, though no OpenMP step was found to depend on it. ``make
 signoff`` writes ``build/manifest.txt`` first (commit, tool versions and
 binary hashes, a hash of the flow scripts, the CPU model and flags, the CPU
