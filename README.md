@@ -24,8 +24,28 @@ recorded 3,110.9, 3.3% over) and `make checks` failed twice: flat setup
 skew, 50.1 ps against 44.4 ps. Every limit of sign-off passed at both
 levels. On the machine that replaced s04's, the clean rebuild s05 failed
 only the top's record check before runs/signoff.csv was renewed from it.
-The layouts of both levels depend on the machine that builds them (see the
-open items and `runs/s06_third_machine.rst`).
+The layouts of s01 to s06 depended on the machine and its environment
+(`runs/s06_third_machine.rst`).
+
+**Release 1.2 is in progress and not yet built.** The commits since
+5e6bc8e change the flow as follows; none of them has been through a full
+`make signoff` yet, so the figures below are still those of s04 and s05.
+
+- The machine dependence is found and fixed (run d01): two flow scripts
+  sorted database objects by memory address. Runs that differ in CPU
+  count, checkout path and environment now give equal databases (the
+  partition through its first router pass, the top through its clock
+  tree).
+- The top's tree stage derives each copy's branch target from the built
+  tree and the partition's insertion at SS and FF; no hand-set trim is
+  left (run t16).
+- Flat timing counts the top's port budgets from the top's own registers,
+  as sign-off and the hand-off views do (the cause of s06's flat setup
+  miss), and the top's flow bounds its side of the partition input
+  crossings by the partition's budgets.
+- Both levels carry spare cells for metal-only ECOs (runs p11, p12).
+- `make signoff` defaults to 12 threads, writes a build manifest, and
+  `make -n signoff` no longer runs the sign-off command.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
