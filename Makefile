@@ -8,6 +8,7 @@ include flow/acl_lookup/flow.mk
 include flow/daman_acl/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: test test-function test-early test-floorplan signoff signoff-acl_lookup signoff-daman_acl
 

@@ -1,0 +1,22 @@
+# ECN MARK (RELEASE 1.3)
+# The frozen RTL, bench and scripts stay as they are, so make rebuilds the released database.
+# The ECO's RTL, model, bench, design description and interface changes are one patch, applied
+# here to a copy of the tracked files. The patch must apply without fuzz.
+ECN_DIR   := build/eco/ecn
+ECN_SRC   := $(ECN_DIR)/src
+ECN_PATCH := eco/ecn_mark.patch
+
+.PHONY: eco-ecn-copy eco-ecn-function
+
+eco-ecn-copy:
+	rm -rf $(ECN_SRC)
+	mkdir -p $(ECN_SRC)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECN_SRC)
+	patch -d $(ECN_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(ECN_PATCH)
+
+# The lock is judged in the project, whose locked files sit beside it; the function checks and
+# the ECN bad case run in the patched copy.
+eco-ecn-function: eco-ecn-copy
+	signoff run signoff/daman_acl_ecn.toml --only lock -j $(SIGNOFF_JOBS) --out build/ci/daman_acl_ecn.lock
+	cd $(ECN_SRC) && signoff run signoff/daman_acl_ecn.toml --only design,bench,coverage,mutants,faults \
+		-j $(SIGNOFF_JOBS) --out $(CURDIR)/build/ci/daman_acl_ecn.function
