@@ -137,7 +137,7 @@ index ff345d0..4522028 100644
  
  endmodule
 diff --git a/tb/daman_acl_tb.sv b/tb/daman_acl_tb.sv
-index 33de615..5df8e82 100644
+index 33de615..fb51cf3 100644
 --- a/tb/daman_acl_tb.sv
 +++ b/tb/daman_acl_tb.sv
 @@ -244,6 +244,7 @@ module daman_acl_tb;
@@ -203,7 +203,7 @@ index 33de615..5df8e82 100644
  
 +  // ECN MARK
 +
-+  // Action entry with the mark and the four other actions as given; values and
++  // Action entry with the mark and the four other actions as given. Values and
 +  // reserved bits are random.
 +  function automatic bit [255:0] ecn_entry(bit mark, bit [3:0] others);
 +    bit [255:0] entry;
@@ -292,7 +292,7 @@ index 33de615..5df8e82 100644
 +    if (marked == 0)
 +      fail("bench: no directed header was ECN marked");
 +
-+    // ENABLE at 0: the mark changes nothing
++    // Mark with ENABLE at 0
 +    commit_entry(commit_word(TABLE_ACTION, 0, 0, action[0]), ecn_entry(1'b1, 4'($urandom)));
 +    write_register(ADDR_CTRL, 32'd0);
 +    for (int ecn = 0; ecn < 4; ecn++)
