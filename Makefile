@@ -13,7 +13,7 @@ include eco/eco.mk
 .PHONY: test test-function test-early test-floorplan signoff signoff-acl_lookup signoff-daman_acl
 
 # CI
-test: test-function test-early test-floorplan
+test: test-function test-early test-floorplan eco-ecn-function
 
 test-function:
 	signoff run signoff/acl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/acl_lookup.function

@@ -208,7 +208,7 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist |
+| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist; the ECN mark ECO's function checks on its patched copy (`make eco-ecn-function`) |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
 | `make eco-ecn-function` | the ECN mark ECO's function checks: the tracked files copied to `build/eco/ecn/src`, `eco/ecn_mark.patch` applied without fuzz, the lock in the project, then design, bench, coverage, mutants and the ECO's bad case (sign-off's fault check) in the copy |
 | `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
