@@ -3,9 +3,8 @@ design = "designs/daman_acl.json"
 patience = 4
 
 # Release 1.3's ECN mark, a metal-only ECO on the released top. The configuration is run from
-# the patched copy that eco/eco.mk makes (build/eco/ecn/src), whose build/flow is a link to the
-# project's own, so the paths below reach the released database. Only the function checks can
-# run until that database and the ECO's routed variant exist.
+# the patched copy that eco/eco.mk makes (build/eco/ecn/src). Only the function checks can run
+# until the released database and the ECO's routed variant stand under the copy's build/flow.
 [vars]
 released = "build/flow/daman_acl/results/asap7/daman_acl/eco3"
 variant = "ecn"
