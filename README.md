@@ -140,6 +140,22 @@ cell area, before runs/signoff.csv was renewed from it. In s06 the top
 failed the record check and two own checks. These are the misses, the
 weaknesses and the limits of what was checked.
 
+- Release 1.2 is not built. Its run of record (one clean `make signoff`
+  with `--record`, then a second clean build under another CPU count or
+  checkout path, `--release` at both levels and `make handoff`) has not
+  been made, so sign-off has not yet judged the spares, the derived branch
+  targets, the top's partition input bounds or the new flat timing
+  reference. The top's hold buffers were counted on one tree only (t16):
+  most sit on scan links, whose count moves with small changes of the
+  tree; which of them made the 3.3 to 3.4% area swing between s04, s05 and
+  s06 was not traced, because those builds are gone.
+- Release 1.3 (the ECN mark as a metal-only ECO) has its functional half:
+  `eco/ecn_mark.patch` and `make eco-ecn-function`, which CI runs (design,
+  bench, coverage, mutants and a fault case pass on the patched copy). Its
+  layout script and its sign-off's layout checks wait for release 1.2's
+  database. Its mutants are drawn with seed 6, since the default draw puts
+  none in the new lines; that draw leaves one partition mutant alive under
+  the top's bench (`acl_best_way.sv` line 43, `prio[2]` stuck at 1).
 - s06's flat timing missed setup by 6.9 ps at `header_rank[111]`: the
   path from `in_hdr[111]` carries three hold buffers and two wire buffers
   (313 ps inside the die), and flat timing counts its 400 ps input delay
