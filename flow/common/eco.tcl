@@ -324,7 +324,22 @@ if {[dict size $touched]} {
   }
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route {*}$route_args
+  # The router can stop with DRT-1231 on a pin of a net that was not touched (run p12: a scan
+  # enable pin beside a moved cell). It then routes every signal net again along the guides.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    utl::warn FLW 9310 "ECO detailed route stopped on a pin without access ($message); every signal net is routed again."
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route {*}$route_args
+  }
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets after detailed routing."
   }
