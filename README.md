@@ -246,7 +246,7 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 |---|---|
 | `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist; the ECN mark ECO's function checks on its patched copy (`make eco-ecn-function`) |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
-| `make eco-ecn-function` | the ECN mark ECO's function checks: the tracked files copied to `build/eco/ecn/src`, `eco/ecn_mark.patch` applied without fuzz, the lock in the project, then design, bench, coverage, mutants and the ECO's bad case (sign-off's fault check) in the copy |
+| `make eco-ecn-function` | the ECN mark ECO's function checks: the tracked files copied to `build/eco/ecn/src`, `eco/ecn_mark.patch` applied without fuzz, then design, bench, coverage, mutants and the ECO's bad case (sign-off's fault check) in the copy |
 | `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
 | `make signoff` | every level from a clean checkout to GDS (flow, sign-off's extraction, the ECO stage), the sign-off command at both levels on the final variants (partition `eco`, top `eco3`) and the own checks; fails at the end if any of them failed. Its sign-off runs compare against `runs/signoff.csv`; a run of record sets `SIGNOFF_RECORD=--record`. It first writes `build/manifest.txt` (commit, tool versions and hashes, CPU, thread settings) and builds at 12 threads unless `FLOW_THREADS` and `SIGNOFF_JOBS` say otherwise; `make -n signoff` only prints the commands |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from the signed databases, checked (`make handoff-check`); see the integration notes |

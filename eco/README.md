@@ -18,7 +18,7 @@ To change it, apply it to the working tree (`patch -p1 < eco/ecn_mark.patch`), e
 
 ## Function checks
 
-`make eco-ecn-function` copies the tracked files to `build/eco/ecn/src` and applies the patch with `patch --fuzz=0`, so a patch that no longer fits the frozen files stops the target. The lock is judged in the project itself, and design, bench, coverage, mutants and the fault check run in the copy. Reports go to `build/ci/daman_acl_ecn.lock` and `build/ci/daman_acl_ecn.function`.
+`make eco-ecn-function` copies the tracked files to `build/eco/ecn/src` and applies the patch with `patch --fuzz=0`, so a patch that no longer fits the frozen files stops the target. Design, bench, coverage, mutants and the fault check run in the copy, and the report goes to `build/ci/daman_acl_ecn.function`. The limits that the configuration includes are the top's, whose lock `make test-function` judges.
 
 The patched bench replaces the fourth random run with `+test=ecn`. It installs two rules of the highest priority whose action entries differ only in the mark, and sends every `ecn` value through both, with the mark alone and with each other action (drop, DSCP remark, PCP remark, redirect, all four), with headers of the two rules back to back. It then repeats the marked entry with CTRL.ENABLE at 0 and ends with framed random traffic. Random action entries carry the mark half of the time, so the workload and the other runs see it too, and the workload fails if no header was marked.
 
@@ -26,7 +26,6 @@ Mutants are drawn with seed 6. The default draw on the patched copy puts no muta
 
 | check (patched copy, -j 6) | result |
 |---|---|
-| lock (in the project) | 1 of 1 |
 | design | 14 of 14 |
 | bench | 16 of 16, 1,107.28 M lookups/s, latency 12 cycles |
 | coverage | lines 318 of 318, branches 150 of 150 |
