@@ -89,30 +89,37 @@ if {$top_spef eq "" && $partition_spef eq ""} {
 # The top's port budgets count from the top's own register nearest their mean clock arrival,
 # which sign-off and the hand-off views pick on the top alone. Here the partitions' registers
 # are loaded too and would move the mean (run s06: 560.3 ps against 478.7 ps at a header
-# register), so the register is picked among the top's own and handed to the SDC.
-create_clock -name clk -period 888.89 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set top_registers {}
-foreach pin [all_registers -clock_pins -clock clk] {
-  set name [get_full_name $pin]
-  if {[string match u_lookup* $name]} continue
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    stop "no clock arrival at $name"
+# register), so the register is picked among the top's own and handed to the SDC. Shift mode
+# keeps the SDC's own pick: its case analysis reclocks registers after this pick is made, and
+# a pick made here lost the scan paths into the partitions (run s07); its scan budgets are half
+# of a 10 ns period.
+if {$mode eq "func"} {
+  create_clock -name clk -period 888.89 [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+  set top_registers {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {[string match u_lookup* $name]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      stop "no clock arrival at $name"
+    }
+    lappend top_registers [list $name [expr {($early + $late) / 2.0}]]
   }
-  lappend top_registers [list $name [expr {($early + $late) / 2.0}]]
+  if {![llength $top_registers]} {
+    stop "no top register on clk"
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap register $top_registers {lindex $register 1}]] / [llength $top_registers]}]
+  set ::top_reference_pin [lindex [lsort -real -index 1 [lmap register $top_registers {
+    list [lindex $register 0] [expr {abs([lindex $register 1] - $top_mean)}]}]] 0 0]
+  puts [format "clock reference: the top's %d registers on clk have a mean clock arrival of %.1f ps at %s;\
+    port budgets count from %s" [llength $top_registers] $top_mean $process $::top_reference_pin]
+  # The mode's SDC defines the clock afresh.
+  delete_clock [get_clocks clk]
 }
-if {![llength $top_registers]} {
-  stop "no top register on clk"
-}
-set top_mean [expr {[tcl::mathop::+ {*}[lmap register $top_registers {lindex $register 1}]] / [llength $top_registers]}]
-set ::top_reference_pin [lindex [lsort -real -index 1 [lmap register $top_registers {
-  list [lindex $register 0] [expr {abs([lindex $register 1] - $top_mean)}]}]] 0 0]
-puts [format "clock reference: the top's %d registers on clk have a mean clock arrival of %.1f ps at %s;\
-  port budgets count from %s" [llength $top_registers] $top_mean $process $::top_reference_pin]
 
 # CONSTRAINTS
 # The SDC then counts its port budgets from the built tree's mean arrival, as at sign-off.
