@@ -733,3 +733,25 @@ setup, unless the record says otherwise.
      - not routed
      - 143,342 (68%)
      - p11_spare_cells.rst
+   * - s07
+     - acl_lookup
+     - 7c86a49 (make signoff, no spares)
+     - GDS after the ECO stage; s05's route
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 0 (router)
+     - not read
+     - s07_development_build.rst
+   * - s07
+     - daman_acl
+     - 652a48b (from the partition's abstract, by hand)
+     - GDS before the ECO rounds; flat timing and sign-off's timing checks on it
+     - +17.8 (flat, SS); +33.5 (flow)
+     - 0
+     - -1.3 (sign-off, SS, one endpoint); +4.6 (flat, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - s07_development_build.rst
