@@ -158,24 +158,26 @@ weaknesses and the limits of what was checked.
   the top's bench (`acl_best_way.sv` line 43, `prio[2]` stuck at 1).
 - s06's flat timing missed setup by 6.9 ps at `header_rank[111]`: the
   path from `in_hdr[111]` carries three hold buffers and two wire buffers
-  (313 ps inside the die), and flat timing counts its 400 ps input delay
+  (313 ps inside the die), and flat timing counted its 400 ps input delay
   from the mean clock arrival of the whole assembled block (560.3 ps),
-  where sign-off counts it from the top's own registers and passes.
+  where sign-off counts it from the top's own registers and passes. Flat
+  timing now counts from the top's own registers, and on s07's routed top
+  it reads +17.8 ps. The hold buffers stay: the 5% derate on about 550 ps
+  of clock insertion, with no reconvergence credit between the reference
+  register and a header register, costs the inputs some 30 ps of hold at
+  FF, and the flow repairs them with 30 ps more than the specification
+  (run t04a's routed loss) and a 20 ps margin (t16). The input registers'
+  places and the buffer choice were not changed.
 - s06's u_lookup0 crossing skews were 50.1 ps (key) and -46.7 ps (hit) at
-  SS against 44.4 ps, with the hand-set trims (next items).
-- Sign-off's record check holds a build to one run's figures within 2%,
-  and the partition's route, on which the top's repairs depend, changes
-  from machine to machine (next item). s05's top came out 3.4% under s04's
-  cell area, so s04's build would now fail the renewed record (3.5% over).
-  Which of the top's repairs make up the 566 cells was not traced.
-
-- The branch trims of the four copies were figures set by hand from the
-  flat timing of one layout (s03), and a new top placement moved the top's
-  key and hit registers under them (s06). The flow now derives each copy's
-  branch target at the tree stage from the built tree and the partition's
-  insertion at SS and FF. No release has been built with it yet; on a
-  placed test top it gave a worst crossing skew of 17.1 ps at the
-  placement's estimate (run t16).
+  SS against 44.4 ps, with the hand-set trims. With the derived branch
+  targets, s07's routed crossings are at most 35.3 ps (u_lookup3's key at
+  SS), where the tree stage's estimate was 14.7 ps; the targets come from
+  the placement's parasitics, so the routed layout can move them by some
+  30 ps.
+- The top's side of the partition input crossings is now bounded in its
+  flow by the partition's budgets. On s07 every port group is within its
+  budget (key at most 0.479 of 0.55, configuration 0.434 of 0.50, reset
+  0.294 of 0.35, hit 0.258 of 0.35), where c05 read up to 0.612.
 - The layouts of s01 to s06 depended on the machine and its environment
   because two of the flow's scripts sorted database objects by their
   handles, that is by memory address (run d01): the partition's
@@ -202,11 +204,6 @@ weaknesses and the limits of what was checked.
   The draws may overlap, and the other windows were not checked.
 - The partition's flow builds against the first port budgets (60%), which
   are tighter than the delivered rebudget (see the plan).
-- Flat timing of run c05 (on t08) showed the top spending more of the period
-  outside the partition than the budgets in force at some key,
-  configuration and reset inputs (up to 0.612 against 0.50). Timing met
-  because each of those inputs ends on one register at the pin. No rebudget
-  was made from it.
 - The top's flow repairs the hit crossing with 30 ps more hold than the
   specification's. It is kept because it costs no setup. In t14's flat
   timing the crossing's hold slack at FF was +36.0 to +37.2 ps and its
