@@ -244,12 +244,12 @@ reset_in     0.35       **0.499**  **0.438**  **0.376**  **0.396**  +180.5 ps
 hit_out      0.35       0.317      0.253      0.244      0.226      +430.5 ps
 ===========  =========  =========  =========  =========  =========  ======================
 
-So flat timing holds the one constraint set in all four copies at the hit
-outputs. At the key, configuration and reset inputs it meets timing only
+So flat timing held the one constraint set in all four copies at the hit
+outputs. At the key, configuration and reset inputs it met timing only
 because each of those inputs ends on a single register at the pin (rank 5,
-or the reset register) with time to spare. The t08 top was built again from
-synthesis after c04, and no rebudget was made from its flat timing. This is
-an open item.
+or the reset register) with time to spare. No rebudget was made from it.
+Instead the top's flow now bounds its side of those crossings by the
+budgets, and on s07 every share is within them (see Hand-off views).
 
 Scan and test modes
 -------------------
@@ -328,6 +328,30 @@ cell, because ``write_timing_model`` counts the clock port's driving cell
 into every arc. In the plain SDC, each port budget counts from the register
 nearest the mean clock arrival (``-reference_pin``), as sign-off reads the
 constraints at SS.
+
+That register is one of the top's own. The partitions' registers do not
+count: the top's ports reach only the top's registers, and sign-off, the
+hand-off views and flat timing all pick the reference among them (flat
+timing did not before run s07, and read the header inputs 81.6 ps late in
+s06). The chip must therefore balance its clock to the mean arrival at the
+top's own registers. On s07's routed top, before its ECO rounds, that was
+425.5 ps at SS and 281.5 ps at FF behind the ``clk`` port, over 3,378
+registers; the run of record of release 1.2 will give the figure to design
+to.
+
+The partitions' budgets hold at the top too. The top's flow bounds its
+side of each partition input crossing by the budget, and flat timing reads
+the share of the period spent outside each port group (s07, against the
+budgets in force):
+
+==========  ===========  ===========  ===========  ===========  ======
+group       u_lookup0    u_lookup1    u_lookup2    u_lookup3    budget
+==========  ===========  ===========  ===========  ===========  ======
+key_in      0.479        0.471        0.433        0.466        0.55
+cfg_in      0.418        0.381        0.434        0.403        0.50
+reset_in    0.267        0.294        0.248        0.262        0.35
+hit_out     0.213        0.258        0.209        0.226        0.35
+==========  ===========  ===========  ===========  ===========  ======
 
 The kit ships no layout for the fakeram7 macros. The flow therefore writes
 their cells empty (the platform's ``GDS_ALLOW_EMPTY``), and sign-off treats
