@@ -755,3 +755,14 @@ setup, unless the record says otherwise.
      - 0 (router)
      - not read
      - s07_development_build.rst
+   * - p12
+     - acl_lookup
+     - ef44267, ECO stage at 8cb4282 (spares)
+     - GDS after the ECO stage (full reroute after DRT-1231); SIGNOFF FAIL on two slews (412 ps), one hold (-0.7 ps) and record
+     - +29.2 (ECO's extraction)
+     - 0
+     - -0.7 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on the sampled windows
+     - 1,628 (58.0%)
+     - p12_partition_spares.rst

@@ -43,7 +43,11 @@ The layouts of s01 to s06 depended on the machine and its environment
   as sign-off and the hand-off views do (the cause of s06's flat setup
   miss), and the top's flow bounds its side of the partition input
   crossings by the partition's budgets.
-- Both levels carry spare cells for metal-only ECOs (runs p11, p12).
+- Both levels carry spare cells for metal-only ECOs (run p11). Run p12
+  took the partition with its spares through sign-off: the spares pass
+  structure, LVS, equivalence and DRC, but the layout failed on two slews
+  (412 ps against 320 ps) and one hold miss of 0.7 ps, left by the ECO
+  stage's new fallback, which routes every net again after DRT-1231.
 - `make signoff` defaults to 12 threads, writes a build manifest, and
   `make -n signoff` no longer runs the sign-off command.
 
@@ -149,6 +153,12 @@ weaknesses and the limits of what was checked.
   most sit on scan links, whose count moves with small changes of the
   tree; which of them made the 3.3 to 3.4% area swing between s04, s05 and
   s06 was not traced, because those builds are gone.
+- The partition's ECO stage can stop on DRT-1231 at a pin of a net it did
+  not touch (p12, a scan enable pin beside a moved cell). It now routes
+  every signal net again, but computes its repairs before that route, so
+  p12 ended with two slews over the limit and a 0.7 ps hold miss. The
+  partition has one ECO round, the top three; the partition needs a second
+  round or a fix that avoids the full route.
 - Release 1.3 (the ECN mark as a metal-only ECO) has its functional half:
   `eco/ecn_mark.patch` and `make eco-ecn-function`, which CI runs (design,
   bench, coverage, mutants and a fault case pass on the patched copy). Its
