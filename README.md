@@ -50,6 +50,14 @@ The layouts of s01 to s06 depended on the machine and its environment
   stage's new fallback, which routes every net again after DRT-1231.
 - `make signoff` defaults to 12 threads, writes a build manifest, and
   `make -n signoff` no longer runs the sign-off command.
+- Release 1.3's ECN mark has its functional half, a patch in `eco/` that
+  CI applies to a copy and checks; its metal-only layout change waits for
+  release 1.2's database.
+
+The development runs s07 (partition at commit 7c86a49, top at 652a48b) and
+p12 (ef44267, its ECO stage at 8cb4282) give the first routed figures of
+these changes, and signoff/pending lists p12's misses. This README
+describes commit 5761f0c and later commits that change only documents.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
