@@ -253,6 +253,12 @@ first, but it read each net through a partition pin with only one of its two
 halves of wire. Run c04 read the joined nets and raised reset and hit from
 30% to 35%, while key and configuration stayed at 55% and 50%.
 
+The top's flow holds its side of the key, configuration and reset crossings
+to the same budgets, counted from the launching register's clock, with a
+maximum delay after the tree (``flow/daman_acl/flow.sdc``). Without it the
+top had spent up to 61% of the period outside some of those inputs (run
+c05); with it the shares read on s07 are at most 48%, 43% and 29%.
+
 The partition's flow does not read that file. ``flow/acl_lookup/flow.sdc``
 sets ``::acl_lookup_budget_file`` to
 ``constraints/acl_lookup_budgets_first.tcl`` before it sources
