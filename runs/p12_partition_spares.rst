@@ -68,3 +68,10 @@ The spares and the cells that detailed placement and repair placed around
 them add 2.2% of cell area (12,754 placed cells, 57.96% utilization)
 against s05's recorded figures, which the record check allows only 2%, so
 release 1.2's run of record must write new figures, as it will.
+
+Picture
+-------
+
+The routed partition after its ECO stage
+(``runs/images/p12_acl_lookup_route.png``), drawn by
+``flow/common/route_image.py`` from its GDS.

@@ -98,3 +98,10 @@ slack,clocks,electrical``)::
    PASS  clocks       16 of 16
 
 That hold miss is the kind the top's ECO rounds mend; they were not run.
+
+Picture
+-------
+
+The routed top before its ECO rounds (``runs/images/s07_daman_acl_route.png``),
+drawn by ``flow/common/place_image.py`` from the base variant's final DEF
+with the partition's abstract.
