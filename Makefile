@@ -47,8 +47,8 @@ test-floorplan: acl_lookup-gp
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the partition first: each level's flow to its final
-# database, sign-off's extraction of it, the ECO stage on it, then the sign-off command at each
-# level on the eco variant and the own checks. This takes hours and runs outside CI.
+# database, sign-off's extraction of it and the ECO rounds on it (two at the partition, three at
+# the top), then the sign-off command at each level on its last variant and the own checks. This takes hours and runs outside CI.
 # A level that fails sign-off does not stop the other level's run or the own checks; the
 # target fails at the end if any of the three did (make -k). SIGNOFF_RECORD=--record makes the two
 # sign-off runs write their figures to runs/signoff.csv (the run of record).

@@ -1,5 +1,5 @@
 CHECKS := build/checks
-PARTITION_FINAL ?= build/flow/acl_lookup/results/asap7/acl_lookup/eco
+PARTITION_FINAL ?= build/flow/acl_lookup/results/asap7/acl_lookup/eco2
 TOP_FINAL ?= build/flow/daman_acl/results/asap7/daman_acl/eco3
 CHECK_PARTITION_ODB ?= $(PARTITION_FINAL)/6_final.odb
 CHECK_TOP_ODB ?= $(TOP_FINAL)/6_final.odb

@@ -8,7 +8,7 @@ HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS  := acl_lookup daman_acl
 HANDOFF_CORNERS := SS TT FF
 
-HANDOFF_PARTITION_DB := build/flow/acl_lookup/results/asap7/acl_lookup/eco
+HANDOFF_PARTITION_DB := build/flow/acl_lookup/results/asap7/acl_lookup/eco2
 HANDOFF_TOP_DB       := build/flow/daman_acl/results/asap7/daman_acl/eco3
 HANDOFF_ABSTRACT     := build/flow/acl_lookup/abstract
 HANDOFF_SIGNOFF      ?= build/signoff

@@ -2,11 +2,11 @@ include = "signoff/acl_lookup.limits.toml"
 design = "designs/acl_lookup.json"
 patience = 2
 
-# The flow's variant that holds the final layout: "eco" after the ECO stage on the routed
-# database, the last stage of make signoff; "base" straight from the flow, which the ECO stage
-# reads.
+# The flow's variant that holds the final layout: "eco2" after the second ECO round on the
+# routed database, the last stage of make signoff; "base" straight from the flow and "eco" after
+# the first round, which the next round reads.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/acl_lookup/results/asap7/acl_lookup/base/1_2_yosys.v"

@@ -5,10 +5,10 @@ patience = 4
 # The flow's variant that holds the final layout: "eco3" after the third ECO round on the
 # routed database, the last stage of make signoff; "base" straight from the flow and "eco" and
 # "eco2" after the first two rounds, which the next rounds read. The partition's layout is its
-# eco variant, from which its abstract is written.
+# eco2 variant, from which its abstract is written.
 [vars]
 variant = "eco3"
-partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco"
+partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco2"
 abstract = "build/flow/acl_lookup/abstract"
 
 [files]

@@ -8,7 +8,7 @@ patience = 4
 [vars]
 released = "build/flow/daman_acl/results/asap7/daman_acl/eco3"
 variant = "ecn"
-partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco"
+partition = "build/flow/acl_lookup/results/asap7/acl_lookup/eco2"
 abstract = "build/flow/acl_lookup/abstract"
 
 # The patched RTL is synthesised again into the ECO's variant, so that equiv compares the

@@ -229,27 +229,56 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# DETOURED NETS
+# DETOURED AND LONG NETS
 # Design repair judges a net by its placement estimate, so it leaves a net that is over the
 # slew limit only because its routed wire runs far beyond its box (p08e: net5807, 274 um of
 # wire for a box of 70 x 33 um, 395 ps at wire8468/A). Where the far load lies more than
 # 20 um from the driver in both directions, a buffer at the driver's x and the load's y takes
 # that load, so the vertical leg runs beside the driver and the crossing is one straight run.
 # The global route sent net5807 around the columns again when only its driver was sized up.
+# Where the far load lies more than 40 um from the driver in one direction only, the wire
+# itself sets the slew, and a larger driver barely moves it (p12: place5041 drives place5040
+# and place5038 70 um to the west; from BUFx2 to BUFx4f their slew went from 513 to 412 ps,
+# and BUFx8 in the next round left it over 320). A buffer half way takes that load and every
+# other load over the limit on the same net within 20 um of it.
 # Other such nets get their driver sized up one step. Either way the net loses
 # its wires below and is routed again.
 set leg_limit 20.0
+set done_pins {}
 foreach pin [eco_slew_violators] {
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  if {$pin in $done_pins} continue
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
   lassign [[$block findInst [get_full_name $cell]] getLocation] driver_x driver_y
   lassign [[[$block findITerm $pin] getInst] getLocation] load_x load_y
-  set x [expr {double($driver_x) / $dbu}]
-  set y [expr {double($load_y) / $dbu}]
-  if {abs($driver_x - $load_x) > $leg_limit * $dbu && abs($driver_y - $load_y) > $leg_limit * $dbu} {
+  set dx [expr {abs($driver_x - $load_x)}]
+  set dy [expr {abs($driver_y - $load_y)}]
+  if {$dx > $leg_limit * $dbu && $dy > $leg_limit * $dbu} {
+    set x [expr {double($driver_x) / $dbu}]
+    set y [expr {double($load_y) / $dbu}]
     puts "ECO $pin: buffer at [format {%.2f %.2f} $x $y] um"
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew
+    continue
+  }
+  if {[get_full_name $driver] ne $pin && max($dx, $dy) > 2 * $leg_limit * $dbu} {
+    set loads [list $pin]
+    foreach other [eco_slew_violators] {
+      if {$other eq $pin || $other in $done_pins || [get_full_name [get_nets -of_objects [get_pins $other]]] ne [get_full_name $net]} {
+        continue
+      }
+      lassign [[[$block findITerm $other] getInst] getLocation] other_x other_y
+      if {abs($other_x - $load_x) + abs($other_y - $load_y) <= $leg_limit * $dbu} {
+        lappend loads $other
+      }
+    }
+    lappend done_pins {*}$loads
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    puts "ECO $loads: [format %.1f [expr {max($dx, $dy) / double($dbu)}]] um from the driver; buffer half way at [format {%.2f %.2f} $x $y] um"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
       -buffer_name eco_slew -net_name eco_slew
     continue
   }
@@ -324,13 +353,51 @@ if {[dict size $touched]} {
   }
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # The router can stop with DRT-1231 on a pin of a net that was not touched (run p12: a scan
-  # enable pin beside a moved cell). It then routes every signal net again along the guides.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
+  # The router can stop with DRT-1231 on a pin of a net that was not touched (run p12: the scan
+  # enable pin of staging[44] beside the first round's buffers, a minute into the route). That
+  # net then loses its wires too, keeping its guides, and the route runs again, at most
+  # ECO_ACCESS_RETRIES times (default 8). Only after those does every signal net lose its wires
+  # and get routed again along its guides, as p12's first round did (its slews at 412 ps after
+  # that reroute are what the next round mends).
+  set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 8}]
+  set attempt 0
+  set every_net 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
-    utl::warn FLW 9310 "ECO detailed route stopped on a pin without access ($message); every signal net is routed again."
+    incr attempt
+    set split [string last / $pin_name]
+    set iterm NULL
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    }
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$attempt <= $retries && $net ne "NULL" && ![$net isSpecial]
+        && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      utl::warn FLW 9310 "ECO detailed route stopped on $pin_name without access point; its net\
+        [$net getName] loses its wires too and the route runs again (attempt $attempt of $retries)."
+      dict set touched [$net getName] $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      if {![llength [$net getGuides]]} {
+        error "ECO: net [$net getName] at $pin_name has no guide."
+      }
+      continue
+    }
+    if {$attempt > $retries + 1} {
+      error "ECO: detailed route stopped on $pin_name without access point after every signal net\
+        was routed again."
+    }
+    utl::warn FLW 9311 "ECO detailed route stopped on $pin_name without access point again\
+      (attempt $attempt); every signal net is routed again."
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
@@ -338,8 +405,10 @@ if {[dict size $touched]} {
         odb::dbWire_destroy $wire
       }
     }
-    detailed_route {*}$route_args
+    set attempt [expr {$retries + 1}]
+    set every_net 1
   }
+  puts "ECO nets routed again: [expr {$every_net ? {every signal net} : [dict size $touched]}]"
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets after detailed routing."
   }

@@ -31,7 +31,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PARTITION_ABSTRACT)/acl_lookup_slow.lib
 # The routed partition's final layout, after its ECO stage, is merged into the top's GDS.
-export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/acl_lookup/results/asap7/acl_lookup/eco/6_final.gds
+export PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/acl_lookup/results/asap7/acl_lookup/eco2/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # CORNERS AND LIBRARIES
