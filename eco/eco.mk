@@ -25,3 +25,45 @@ ECN_MUTANT_SEED ?= 6
 eco-ecn-function: eco-ecn-copy
 	cd $(ECN_SRC) && signoff run signoff/daman_acl_ecn.toml --only design,bench,coverage,mutants,faults \
 		--seed $(ECN_MUTANT_SEED) -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/ci/daman_acl_ecn.function
+
+# LAYOUT
+# The ECO on the released top's routed database (eco/ecn_layout.tcl), run from the patched copy,
+# whose build/flow is this checkout's: the copy's flow synthesises the patched RTL into the top's
+# ecn variant (the reference for the equivalence check), copies the released database and SDC
+# into it, connects four spare cells and routes the changed nets, then writes the final report
+# and GDS. The timing before the change is read on the released layout's sign-off parasitics.
+ECN_RELEASED := build/flow/daman_acl/results/asap7/daman_acl/eco3
+ECN_RESULTS  := build/flow/daman_acl/results/asap7/daman_acl/ecn
+ECN_RELEASED_SPEF := build/signoff/daman_acl/parasitics
+
+.PHONY: eco-ecn-layout eco-ecn-signoff eco-ecn-checks
+
+eco-ecn-layout: eco-ecn-copy
+	test -s $(ECN_RELEASED)/6_final.odb
+	test -s $(ECN_RELEASED)/6_final.sdc
+	test -s $(ECN_RELEASED_SPEF)/SS.spef
+	test -s $(ECN_RELEASED_SPEF)/FF.spef
+	mkdir -p $(ECN_SRC)/build
+	ln -sfn $(CURDIR)/build/flow $(ECN_SRC)/build/flow
+	rm -rf $(ECN_RESULTS) build/flow/daman_acl/logs/asap7/daman_acl/ecn build/flow/daman_acl/reports/asap7/daman_acl/ecn
+	$(MAKE) -C $(ECN_SRC) daman_acl-orfs FLOW_VARIANT=ecn ORFS_TARGETS=synth
+	test -s $(ECN_RESULTS)/1_2_yosys.v
+	cp $(ECN_RELEASED)/6_final.odb $(ECN_RESULTS)/6_0_ecn.odb
+	cp $(ECN_RELEASED)/6_final.sdc $(ECN_RESULTS)/6_0_ecn.sdc
+	$(MAKE) -C $(ECN_SRC) daman_acl-orfs FLOW_VARIANT=ecn \
+		ECN_SPEF_SLOW=$(CURDIR)/$(ECN_RELEASED_SPEF)/SS.spef ECN_SPEF_FAST=$(CURDIR)/$(ECN_RELEASED_SPEF)/FF.spef \
+		ORFS_TARGETS='run RUN_SCRIPT=$(CURDIR)/$(ECN_SRC)/eco/ecn_layout.tcl RUN_LOG_NAME_STEM=6_0_ecn'
+	test -s $(ECN_RESULTS)/6_1_fill.odb
+	cp $(ECN_RESULTS)/6_1_fill.sdc $(ECN_RESULTS)/6_final.sdc
+	$(MAKE) -C $(ECN_SRC) daman_acl-orfs FLOW_VARIANT=ecn ORFS_TARGETS='do-6_report do-gds'
+	$(foreach file,6_final.odb 6_final.sdc 6_final.v 6_final.gds,test -s $(ECN_RESULTS)/$(file) &&) true
+
+# Sign-off of the ECO'd top in the patched copy (its report in the copy's build/signoff), then
+# the own checks on it: scan shift, four-state simulation of the patched RTL, flat timing with
+# the released partition, and the targets.
+eco-ecn-signoff:
+	cd $(ECN_SRC) && signoff run signoff/daman_acl_ecn.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+eco-ecn-checks:
+	$(MAKE) -C $(ECN_SRC) checks TOP_FINAL=build/flow/daman_acl/results/asap7/daman_acl/ecn \
+		CHECK_TOP_SIGNOFF=build/signoff/daman_acl_ecn CHECK_PARTITION_SIGNOFF=$(CURDIR)/build/signoff/acl_lookup

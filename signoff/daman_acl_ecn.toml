@@ -3,8 +3,8 @@ design = "designs/daman_acl.json"
 patience = 4
 
 # Release 1.3's ECN mark, a metal-only ECO on the released top. The configuration is run from
-# the patched copy that eco/eco.mk makes (build/eco/ecn/src). Only the function checks can run
-# until the released database and the ECO's routed variant stand under the copy's build/flow.
+# the patched copy that eco/eco.mk makes (build/eco/ecn/src), whose build/flow is the checkout's
+# own once make eco-ecn-layout has run.
 [vars]
 released = "build/flow/daman_acl/results/asap7/daman_acl/eco3"
 variant = "ecn"
@@ -34,6 +34,16 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# What the change needs: the two header nets, the enable and action-bit nets, the cluster's tie
+# net and the four new nets (eco/ecn_layout.tcl).
+[[goal]]
+figure = "nets_rerouted"
+max = 9
 
 [power]
 mode = "func"

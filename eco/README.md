@@ -5,7 +5,8 @@ Release 1.3 adds the ECN mark (action entry bit 21, interface specification, Act
 | file | contents |
 |---|---|
 | `ecn_mark.patch` | RTL (`daman_rewrite`, `daman_acl`, `daman_acl_pkg`), reference model, testbench, design description and interface specification |
-| `eco.mk` | `make eco-ecn-function`: copy, patch, function checks |
+| `eco.mk` | `make eco-ecn-function`: copy, patch, function checks; `make eco-ecn-layout`, `eco-ecn-signoff`, `eco-ecn-checks`: the layout change, its sign-off and the own checks on it |
+| `ecn_layout.tcl` | the metal-only change on the released top's database |
 | `../signoff/daman_acl_ecn.toml` | the ECO's sign-off configuration, with the top's limits, a `[frozen]` table and its own goals |
 | `../tests/cases/ecn_mark_not_ecn_capable.patch` | bad case for sign-off's fault check, a mark that also sets an `ecn` of 00 |
 
@@ -35,6 +36,26 @@ Mutants are drawn with seed 6. The default draw on the patched copy puts no muta
 
 The whole target took 5 min 20 s to 5 min 46 s in three runs at `-j 6`, on a machine shared with other runs (load about 17 on 15 CPUs). The frozen top's function checks alone took 3 min 34 s there. The fault check adds about 80 s, part of it beside the mutants. CI runs the target as part of `make test` at `-j 8`, where we expect 4 to 5 minutes more than before, or about 20 to 22 minutes in all.
 
+## Layout
+
+`eco/ecn_layout.tcl` makes the change on the released top's final database, `build/flow/daman_acl/results/asap7/daman_acl/eco3/6_final.odb`, and `make eco-ecn-layout` runs it from the patched copy, whose `build/flow` is the checkout's own. The copy's flow first synthesises the patched RTL into the top's `ecn` variant, the reference for the equivalence check. The released database and SDC go into the same variant, and the script writes `6_1_fill.odb`, from which the flow's final report and GDS steps go on.
+
+The mark needs the rank-11 header's two `ecn` bits (h0 = bit 110, h1 = bit 111, the nets on the output registers' D pins today), the rank-11 CTRL.ENABLE (the QN of `enable_rank[11]`, so inverted) and the action entry's bit 21 (`rd_out[21]` of the action SRAM, unloaded until now):
+
+    rewritten[110] = h0 | (en & a21 & h1)      since h0 ^ h1 with h0 = 0 is h1
+    rewritten[111] = h1 | (en & a21 & h0)
+
+Four cells of one spare cluster make it:
+
+| spare | cell | inputs | output |
+|---|---|---|---|
+| `inv0` | INVx4 | a21 | a21_n |
+| `nor0` | NOR2x2 | en_n, a21_n | mark |
+| `ao21` | AO21x2 | mark & h1, h0 | `out_hdr[110]` D |
+| `mux` | AO22x2 | mark & h0, h1 & h1 | `out_hdr[111]` D |
+
+The script takes the free cluster with the least distance from each cell to the pins it joins, and prints the five nearest. It clears the four cells' and their tie net's do-not-touch flags, moves their inputs from the tie net to the new nets, moves the two register inputs to the new gates, and sets the flags again. It stops if any instance was added, removed, resized or moved. Only the changed nets are routed again: the two header nets, the enable and action-bit nets, the cluster's tie net and the four new nets, nine in all. A detailed route that stops on DRT-1231 stops the script, since a metal-only change routes no net that it did not touch. The timing of the two register inputs is reported before the change on the released layout's sign-off parasitics and after it on its own extraction.
+
 ## Layout checks
 
-The `[frozen]` table starts from the released top, `build/flow/daman_acl/results/asap7/daman_acl/eco3/6_final.odb`, and keeps the base layers, the clock tree, the ports, the pins and the outline. Goals hold `cells_added`, `cells_removed` and `cells_moved` at 0. The ECO's layout writes the `ecn` variant beside `eco3`, with the patched RTL synthesised again into it for the equivalence check. Neither database exists yet, so only the function checks can run. The layout checks will run from the patched copy once both databases stand under its `build/flow`.
+The `[frozen]` table starts from the released top, `build/flow/daman_acl/results/asap7/daman_acl/eco3/6_final.odb`, and keeps the base layers, the clock tree, the ports, the pins and the outline. Goals hold `cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0 and `nets_rerouted` at 9, the nets that the change needs. The ECO's layout writes the `ecn` variant beside `eco3`, with the patched RTL synthesised again into it for the equivalence check. `make eco-ecn-signoff` runs the configuration in the patched copy, and `make eco-ecn-checks` runs the own checks there on the ECO'd top (scan shift, four-state simulation of the patched RTL, flat timing with the released partition, targets).
