@@ -766,3 +766,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on the sampled windows
      - 1,628 (58.0%)
      - p12_partition_spares.rst
+   * - p13b
+     - acl_lookup
+     - da87582 (ECO stage, on p12's routed database)
+     - GDS after one ECO round with the DRT-1231 retry (one net rerouted again) and the old slew rule
+     - +23.5 (ECO's extraction)
+     - 0
+     - -0.9 (ECO's extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - p13_partition_eco_rounds.rst
+   * - p13c
+     - acl_lookup
+     - da87582 (ECO rounds, on p12's routed database)
+     - GDS after two ECO rounds; sign-off: 28 passed, failed record (s05's figures, before the spares)
+     - +34.1 (sign-off, SS)
+     - 0
+     - passed (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on the sampled windows
+     - 1,628.1
+     - p13_partition_eco_rounds.rst
