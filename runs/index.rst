@@ -783,7 +783,7 @@ setup, unless the record says otherwise.
      - GDS after two ECO rounds; sign-off: 28 passed, failed record (s05's figures, before the spares)
      - +34.1 (sign-off, SS)
      - 0
-     - passed (sign-off, FF)
+     - +8.0 (sign-off, FF)
      - 0
      - 0 (router); 0 beyond the stock rules on the sampled windows
      - 1,628.1

@@ -55,7 +55,8 @@ routed again), and its own extraction read setup +24.3 ps and hold +4.6 ps.
 Both rounds with their extractions, final reports and GDS took 59 minutes.
 
 Sign-off on p13c's ``eco2`` variant, with an empty pending list, at
-``-j 4``: every check passed but the record::
+``-j 4``: setup +34.1 ps (SS), hold +8.0 ps (FF), IR drop 0.324%, and
+every check passed but the record::
 
    PASS  slack        36 of 36      PASS  electrical  13 of 13
    PASS  structure    7 of 7        PASS  lvs         7 of 7
