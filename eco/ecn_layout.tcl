@@ -88,8 +88,8 @@ puts "ECN timing before"
 report_checks -path_delay max -to $ecn_pins -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -to $ecn_pins -corner fast -format full_clock_expanded -digits 1
 foreach pin $ecn_pins {
-  puts "ECN before [get_full_name $pin] setup_slack_ss [sta::format_time [get_property $pin slack_max] 1]\
-    hold_slack_ff [sta::format_time [get_property $pin slack_min] 1]"
+  puts "ECN before [get_full_name $pin] setup_slack [format %.1f [get_property $pin slack_max]] ps\
+    hold_slack [format %.1f [get_property $pin slack_min]] ps"
 }
 
 # THE CLUSTER
@@ -285,6 +285,6 @@ report_checks -path_delay max -to $ecn_pins -corner slow -format full_clock_expa
 report_checks -path_delay min -to $ecn_pins -corner fast -format full_clock_expanded -digits 1
 report_checks -path_delay max -through [get_pins u_action_table.u_macro/rd_out\[21\]] -corner slow -digits 1
 foreach pin $ecn_pins {
-  puts "ECN after [get_full_name $pin] setup_slack_ss [sta::format_time [get_property $pin slack_max] 1]\
-    hold_slack_ff [sta::format_time [get_property $pin slack_min] 1]"
+  puts "ECN after [get_full_name $pin] setup_slack [format %.1f [get_property $pin slack_max]] ps\
+    hold_slack [format %.1f [get_property $pin slack_min]] ps"
 }
