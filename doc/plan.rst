@@ -407,11 +407,13 @@ placement moves the logic around them, and repair and the clock tree skip
 them. In runs p11 and t17 every spare kept its cell, place, orientation and
 nets from global placement to the global route (partition) and to the
 clock tree (top). The ECO stage moves only cells that are placed, not
-fixed, and fill fills around fixed cells, but neither has run with spares
-yet. The database refuses to connect a pin of a do-not-touch cell or net
-(ODB-0369, ODB-0373), so a later script that reaches a spare stops with an
-error rather than changing it. The ECO that uses a spare clears both flags
-first.
+fixed, and fill fills around fixed cells; in runs p12, p13 and s08 the
+ECO rounds ran with the spares at both levels, and sign-off's structure,
+LVS and equivalence checks passed on them. The database refuses to connect
+a pin of a do-not-touch cell or net (ODB-0369, ODB-0373), so a later
+script that reaches a spare stops with an error rather than changing it.
+The ECO that uses a spare (``eco/ecn_layout.tcl``) clears both flags
+first and sets them again once it has connected the spare.
 
 Scan chains are stitched before the spares exist, so the spare flops stay
 off every chain, and the scan shift check lists them as the flops it leaves

@@ -159,12 +159,16 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
 # clkbuf_leaf_7_clk_regs (45 ps, and 23 ps of wire before it), against 44.4 ps.
 set eco_extra_nets {}
 if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
-  # Data ports only: the clocks, resets and scan ports reach every register (scan_en feeds every
-  # scan flop's SE) and have no port budget against the tree.
+  # Data and scan chain ports: the clocks, resets, scan_en and scan_mode reach every register
+  # (scan_en feeds every scan flop's SE) and have no port budget against the tree. A chain's
+  # scan_in and scan_out ports reach its first and last flop only, and sign-off's port skew counts
+  # those flops among the port registers: in run s08 the head of chain 1,
+  # u_regs.range_low[220], came 61.3 ps after the mean at SS behind the first round's clock
+  # repeater, and this stage had left the scan ports out.
   set data_ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {![string match scan_* $name] && $name ni {clk pclk rst_n presetn}} {
+    if {$name ni {clk pclk rst_n presetn scan_en scan_mode}} {
       lappend data_ports $port
     }
   }

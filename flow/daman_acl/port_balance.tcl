@@ -47,9 +47,11 @@ proc ::port_balance::arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
-# The clock pins (database objects) of the registers at clk data ports: fed from an input or
-# feeding an output through logic alone. Clocks, resets and scan ports reach every register
-# and have no port budget against the tree.
+# The clock pins (database objects) of the registers at clk data and scan chain ports: fed from
+# an input or feeding an output through logic alone. Clocks, resets, scan_en and scan_mode reach
+# every register and have no port budget against the tree. A chain's scan_in and scan_out reach
+# its first and last flop, which sign-off's port skew counts among the port registers (run s08:
+# 392 there against 388 here, and the head of chain 1 failed at 61.3 ps after an ECO round).
 proc ::port_balance::registers {} {
   set clocked [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -58,7 +60,7 @@ proc ::port_balance::registers {} {
   set found [dict create]
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {[string match scan_* $name] || $name in {clk pclk rst_n presetn}} continue
+    if {$name in {clk pclk rst_n presetn scan_en scan_mode}} continue
     if {[get_property $port direction] eq "input"} {
       set cells [get_fanout -from $port -endpoints_only -only_cells]
     } else {
