@@ -249,7 +249,8 @@ outputs. At the key, configuration and reset inputs it met timing only
 because each of those inputs ends on a single register at the pin (rank 5,
 or the reset register) with time to spare. No rebudget was made from it.
 Instead the top's flow now bounds its side of those crossings by the
-budgets, and on s07 every share is within them (see Hand-off views).
+budgets; on s07 every share was within them, on s08 two groups are over
+(see Hand-off views).
 
 Scan and test modes
 -------------------
@@ -334,24 +335,32 @@ count: the top's ports reach only the top's registers, and sign-off, the
 hand-off views and flat timing all pick the reference among them (flat
 timing did not before run s07, and read the header inputs 81.6 ps late in
 s06). The chip must therefore balance its clock to the mean arrival at the
-top's own registers. On s07's routed top, before its ECO rounds, that was
-425.5 ps at SS and 281.5 ps at FF behind the ``clk`` port, over 3,378
-registers; the run of record of release 1.2 will give the figure to design
-to.
+top's own registers. On the routed top of run s08 (release 1.2's run of
+record, after its ECO rounds) that is 420.2 ps at SS and 280.6 ps at FF
+behind the ``clk`` port, over 3,378 registers (s07, before its ECO rounds:
+425.5 and 281.5 ps). s08's top is not signed off (see Known limits), so
+the figure may move with the next build.
 
 The partitions' budgets hold at the top too. The top's flow bounds its
 side of each partition input crossing by the budget, and flat timing reads
-the share of the period spent outside each port group (s07, against the
+the share of the period spent outside each port group (run s08, against the
 budgets in force):
 
 ==========  ===========  ===========  ===========  ===========  ======
 group       u_lookup0    u_lookup1    u_lookup2    u_lookup3    budget
 ==========  ===========  ===========  ===========  ===========  ======
-key_in      0.479        0.471        0.433        0.466        0.55
-cfg_in      0.418        0.381        0.434        0.403        0.50
-reset_in    0.267        0.294        0.248        0.262        0.35
-hit_out     0.213        0.258        0.209        0.226        0.35
+key_in      0.517        0.499        0.478        0.524        0.55
+cfg_in      0.373        0.366        0.536        0.492        0.50
+reset_in    0.355        0.339        0.299        0.325        0.35
+hit_out     0.337        0.306        0.262        0.282        0.35
 ==========  ===========  ===========  ===========  ===========  ======
+
+Two groups spend more than their budgets on s08: u_lookup2's
+configuration inputs and u_lookup0's reset input. Flat timing still meets
+setup across every crossing (worst port slack 192.6 ps at SS, 37.4 ps at
+FF), but a partition built to its own constraints is not guaranteed those
+margins there until the top keeps within the budgets (on s07, without
+spares and before its ECO rounds, every group was within them).
 
 The kit ships no layout for the fakeram7 macros. The flow therefore writes
 their cells empty (the platform's ``GDS_ALLOW_EMPTY``), and sign-off treats
@@ -396,8 +405,12 @@ Both levels pass sign-off. Open:
 - Crossing skew: the worst crossing is 27.9 ps against 44.4 ps in flat
   timing (u_lookup0's hit crossing at FF) on s04's layout, built with the
   hand-set trims of that release. The flow now derives each branch's
-  target at the tree stage; no layout of a release has been built that way
-  yet.
+  target at the tree stage; on s08, the first full build made that way,
+  u_lookup1's and u_lookup3's hit crossings read -71.9 and -63.0 ps at SS
+  after the ECO rounds, so s08's views are not for integration.
+- s08's top failed sign-off's clk port skew at the first flop of scan
+  chain 1 (61.3 ps at SS against 44.4 ps); the views of release 1.1 (s04)
+  remain the signed-off ones.
 - Port skew: closed at the tree stage (21.4 ps at SS in s04). The flow's
   port balance holds the clk port registers within 20 ps of the register
   mean at the placement's estimate.

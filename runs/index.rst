@@ -788,3 +788,25 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on the sampled windows
      - 1,628.1
      - p13_partition_eco_rounds.rst
+   * - s08
+     - both
+     - cb1594d
+     - GDS after the ECO rounds (partition 2, top 3) and sign-off with --record; partition SIGNOFF PASS (and --release); top SIGNOFF FAIL on clk port skew (61.3 ps, first flop of scan chain 1); checks: targets fail two hit crossings (-71.9, -63.0 ps at SS)
+     - partition +34.1, top +27.2 (sign-off, SS)
+     - 0
+     - partition +8.0, top +8.6 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on the sampled windows, LVS clean
+     - partition 1,628.1; top 3,445.2
+     - s08_release_1_2.rst
+   * - s08b
+     - both
+     - cb1594d (7 CPUs, longer path, extra variable)
+     - partition to its final database and abstract, top to global route (top route OOM-killed beside s08's sign-off); databases equal to s08's at every stage compared
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - s08_release_1_2.rst

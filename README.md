@@ -14,50 +14,54 @@ The top level as routed in the clean run s04 (after its ECO rounds): four
 partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
-**Status: release 1.1 (run s04's build) is signed off at both levels and
-its own checks pass, but a clean `make signoff` does not yet give that
-result on every machine.** On a third machine the clean rebuild s06 of
-commit 5e6bc8e gave the partition SIGNOFF PASS with s04's figures, while
-the top failed sign-off's record check (cell area 3,213.7 um2 against the
-recorded 3,110.9, 3.3% over) and `make checks` failed twice: flat setup
--6.9 ps (`in_hdr[111]` to `header_rank[111]`) and u_lookup0's crossing
-skew, 50.1 ps against 44.4 ps. Every limit of sign-off passed at both
-levels. On the machine that replaced s04's, the clean rebuild s05 failed
-only the top's record check before runs/signoff.csv was renewed from it.
-The layouts of s01 to s06 depended on the machine and its environment
-(`runs/s06_third_machine.rst`).
+**Status: release 1.1 (run s04's build) is the last signed-off release.
+Release 1.2's run of record, s08, signed off the partition and missed one
+item at the top.** Run s08 was one `make signoff SIGNOFF_RECORD=--record`
+on a fresh clone of commit cb1594d with an empty build folder and HOME
+(`runs/s08_release_1_2.rst`):
 
-**Release 1.2 is in progress and not yet built.** The commits since
-5e6bc8e change the flow as follows; none of them has been through a full
-`make signoff` yet, so the figures below are still those of s04 and s05.
+- Partition: **SIGNOFF PASS** (28 passed) with `--record`, and with
+  `--release` afterwards (29 passed). Setup +34.1 ps, hold +8.0 ps at FF,
+  worst data slew 302.7 ps, IR drop 0.324%, 12,757 cells of which 180 are
+  spares. Its two ECO rounds closed run p12's misses (p13).
+- Top: **SIGNOFF FAIL** on one item of 30 checks: sign-off's port skew
+  counts the first flop of scan chain 1, `u_regs.range_low[220]`, which
+  came 61.3 ps after the mean register arrival at SS (45.6 ps at TT)
+  against 44.4 ps, behind a clock repeater of the first ECO round. The
+  tree's port balance and the ECO's leaf for late port registers both left
+  the scan chain ports out. Both take them in from the commit after s08,
+  which has not been built; the item stands in `signoff/pending`. Every
+  other check passed: setup +27.2 ps, hold +8.6 ps at FF, worst data slew
+  255.6 ps, clock slew 52.9 ps, IR drop 0.753%, DRC on the sampled
+  windows and LVS clean; 25,506 cells (348 spares) and 3,445.2 um2 of cell
+  area, 10.7% more than s05's, mostly hold buffers on scan links (9,157
+  hold buffers against 7,577).
+- Own checks (`make checks`): scan shift, four-state simulation and flat
+  timing passed (flat setup +27.4 ps at SS, hold +8.6 ps at FF); the
+  targets check failed two of 53, the hit crossings of u_lookup1 (-71.9 ps)
+  and u_lookup3 (-63.0 ps) at SS against 44.4 ps, where the tree stage had
+  built them within 14 ps on the placement's estimate. Flat timing also
+  reads two partition port groups over their budgets (u_lookup2's
+  configuration inputs at 0.536 of 0.50, u_lookup0's reset at 0.355 of
+  0.35).
+- The second build s08b (7 CPUs, a checkout path 28 characters longer,
+  another environment variable) gave equal databases for the partition at
+  every stage to its final one and its abstract, and for the top through
+  its global route. Its top route was killed by the OOM killer beside
+  s08's sign-off, so the top's final databases were not compared.
+- Spare cells stand in both levels' layouts (180 in the partition, 348 at
+  the top) and pass structure, LVS and equivalence at both levels.
 
-- The machine dependence is found and fixed (run d01): two flow scripts
-  sorted database objects by memory address. Runs that differ in CPU
-  count, checkout path and environment now give equal databases (the
-  partition through its first router pass, the top through its clock
-  tree).
-- The top's tree stage derives each copy's branch target from the built
-  tree and the partition's insertion at SS and FF; no hand-set trim is
-  left (run t16).
-- Flat timing counts the top's port budgets from the top's own registers,
-  as sign-off and the hand-off views do (the cause of s06's flat setup
-  miss), and the top's flow bounds its side of the partition input
-  crossings by the partition's budgets.
-- Both levels carry spare cells for metal-only ECOs (run p11). Run p12
-  took the partition with its spares through sign-off: the spares pass
-  structure, LVS, equivalence and DRC, but the layout failed on two slews
-  (412 ps against 320 ps) and one hold miss of 0.7 ps, left by the ECO
-  stage's new fallback, which routes every net again after DRT-1231.
-- `make signoff` defaults to 12 threads, writes a build manifest, and
-  `make -n signoff` no longer runs the sign-off command.
-- Release 1.3's ECN mark has its functional half, a patch in `eco/` that
-  CI applies to a copy and checks; its metal-only layout change waits for
-  release 1.2's database.
+So release 1.2 is not named yet: the top needs another clean `make
+signoff` with the scan chain ports in the port register lists, the two
+hit crossings and the two port groups brought within their bounds, and
+the second build through the top's final database. Release 1.3's ECN mark has
+its functional half in CI and its layout script (`eco/ecn_layout.tcl`),
+which has run only as far as its global route on s08's base layout.
 
-The development runs s07 (partition at commit 7c86a49, top at 652a48b) and
-p12 (ef44267, its ECO stage at 8cb4282) give the first routed figures of
-these changes, and signoff/pending lists p12's misses. This README
-describes commit 5761f0c and later commits that change only documents.
+The figures in the lists and the table below are still those of s04 and
+s05 except where s08 is named. This README describes commit COMMIT_PENDING
+and later commits that change only documents.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
@@ -152,26 +156,42 @@ cell area, before runs/signoff.csv was renewed from it. In s06 the top
 failed the record check and two own checks. These are the misses, the
 weaknesses and the limits of what was checked.
 
-- Release 1.2 is not built. Its run of record (one clean `make signoff`
-  with `--record`, then a second clean build under another CPU count or
-  checkout path, `--release` at both levels and `make handoff`) has not
-  been made, so sign-off has not yet judged the spares, the derived branch
-  targets, the top's partition input bounds or the new flat timing
-  reference. The top's hold buffers were counted on one tree only (t16):
-  most sit on scan links, whose count moves with small changes of the
-  tree; which of them made the 3.3 to 3.4% area swing between s04, s05 and
-  s06 was not traced, because those builds are gone.
-- The partition's ECO stage can stop on DRT-1231 at a pin of a net it did
-  not touch (p12, a scan enable pin beside a moved cell). It now routes
-  every signal net again, but computes its repairs before that route, so
-  p12 ended with two slews over the limit and a 0.7 ps hold miss. The
-  partition has one ECO round, the top three; the partition needs a second
-  round or a fix that avoids the full route.
+- Release 1.2's run of record s08 missed the top's clk port skew at one
+  register (61.3 ps at SS, 45.6 ps at TT, against 44.4 ps): the first flop
+  of scan chain 1, under the leaf that the first ECO round's clock repeater
+  `eco_clock17180` made late. Sign-off counts the flops at `scan_in` and
+  `scan_out` among the port registers (392); the tree's port balance and
+  the ECO's leaf for late port registers counted 388 and left the scan
+  chain ports out. Both now take them in (`flow/daman_acl/port_balance.tcl`,
+  `flow/common/eco.tcl`); no build has been made with that change. This is
+  the first attempt at this item.
+- The second build s08b was not built past the top's global route (its
+  top route was killed by the OOM killer at 27.6 GB beside s08's
+  sign-off), so two machines' top layouts after routing have not been
+  compared. A top route needs about 30 GB, so no two can run side by side
+  on this machine.
+- The top's hold buffers were counted on one tree only (t16): most sit on
+  scan links, whose count moves with small changes of the tree. Which of
+  them made the 3.3 to 3.4% area swing between s04, s05 and s06 was not
+  traced, because those builds are gone; with the id-order fix the two
+  builds of s08 are equal through the top's global route, so that swing
+  no longer comes from the machine, but the repairs' sensitivity to a
+  change of the tree was not measured.
+- The partition's ECO stage stops on DRT-1231 at `staging[44]`'s scan
+  enable pin in every build of this partition (p12, p13, s08). It now
+  routes that pin's net again too and tries once more (s08: 36 nets routed
+  again, no violation left); the cause inside the router's pin access was
+  not found.
 - Release 1.3 (the ECN mark as a metal-only ECO) has its functional half:
   `eco/ecn_mark.patch` and `make eco-ecn-function`, which CI runs (design,
   bench, coverage, mutants and a fault case pass on the patched copy). Its
-  layout script and its sign-off's layout checks wait for release 1.2's
-  database. Its mutants are drawn with seed 6, since the default draw puts
+  layout script `eco/ecn_layout.tcl` and the targets `make
+  eco-ecn-layout`, `eco-ecn-signoff` and `eco-ecn-checks` are written; the
+  script has run on s08's base layout only up to its global route (cluster
+  17 chosen, nine nets changed), and the layout, its sign-off and its own
+  checks wait for release 1.2's database. On that layout the action SRAM's
+  `rd_out[21]` lies about 120 um from the cluster, a long wire on a read
+  path whose timing has not been measured. Its mutants are drawn with seed 6, since the default draw puts
   none in the new lines; that draw leaves one partition mutant alive under
   the top's bench (`acl_best_way.sv` line 43, `prio[2]` stuck at 1).
 - s06's flat timing missed setup by 6.9 ps at `header_rank[111]`: the
@@ -186,16 +206,21 @@ weaknesses and the limits of what was checked.
   FF, and the flow repairs them with 30 ps more than the specification
   (run t04a's routed loss) and a 20 ps margin (t16). The input registers'
   places and the buffer choice were not changed.
-- s06's u_lookup0 crossing skews were 50.1 ps (key) and -46.7 ps (hit) at
-  SS against 44.4 ps, with the hand-set trims. With the derived branch
-  targets, s07's routed crossings are at most 35.3 ps (u_lookup3's key at
-  SS), where the tree stage's estimate was 14.7 ps; the targets come from
-  the placement's parasitics, so the routed layout can move them by some
-  30 ps.
-- The top's side of the partition input crossings is now bounded in its
-  flow by the partition's budgets. On s07 every port group is within its
-  budget (key at most 0.479 of 0.55, configuration 0.434 of 0.50, reset
-  0.294 of 0.35, hit 0.258 of 0.35), where c05 read up to 0.612.
+- Crossing skews: with the derived branch targets, s08's tree stage built
+  every crossing within 16.4 ps on the placement's estimate, but the routed
+  layout after the ECO rounds reads u_lookup1's hit crossing at -71.9 ps
+  and u_lookup3's at -63.0 ps at SS (44.4 ps allowed; all within 28.2 ps
+  at FF). u_lookup1's top hit registers are clocked 30 ps before the other
+  copies'. The first ECO round's clock repeaters, which take loads off four
+  branch nets, are a candidate cause that was not checked. (s06 had missed
+  at u_lookup0 with the hand-set trims; s07, without spares and before its
+  ECO rounds, read at most 35.3 ps.)
+- The top's side of the partition input crossings is bounded in its flow
+  by the partition's budgets. On s07 every port group was within its
+  budget; on s08 u_lookup2's configuration inputs spend 0.536 of the period
+  outside (budget 0.50) and u_lookup0's reset 0.355 (0.35), while flat
+  timing meets setup across every crossing (worst port slack 192.6 ps at
+  SS).
 - The layouts of s01 to s06 depended on the machine and its environment
   because two of the flow's scripts sorted database objects by their
   handles, that is by memory address (run d01): the partition's
@@ -205,8 +230,11 @@ weaknesses and the limits of what was checked.
   in that order, which moved 7,954 cells in detailed placement. Both now
   sort by name, and runs that differed in CPU count, checkout path and
   environment give equal databases (the partition through its first router
-  pass, the top through its clock tree). No full build has been made with
-  the fix yet, so no two machines' full builds have been compared.
+  pass, the top through its clock tree). The release build s08 and the
+  second build s08b (7 against 15 CPUs, another path and environment) are
+  equal for the partition at every stage to its final database and for
+  the top through its global route; the top after routing was not
+  compared (see above).
 - Thin margins in s04: the partition's worst data slew is 317.9 ps
   against 320 ps, and the top's output setup to scan_out[2] is +9.3 ps.
 - The port balance delays early port registers with a BUFx4 for up to 22
