@@ -60,8 +60,11 @@ its functional half in CI and its layout script (`eco/ecn_layout.tcl`),
 which has run only as far as its global route on s08's base layout.
 
 The figures in the lists and the table below are still those of s04 and
-s05 except where s08 is named. This README describes commit COMMIT_PENDING
-and later commits that change only documents.
+s05 except where s08 is named. s08's figures come from commit cb1594d; the
+commits after it take the scan chain ports into the port register lists
+(c3995e1, not yet built) and add the ECN layout script and documents. This
+README describes commit f0ec950 and later commits that change only
+documents.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
