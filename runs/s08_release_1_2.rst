@@ -210,9 +210,14 @@ u_lookup1's 24 top hit registers are clocked at 427.4 ps at SS (426.4 to
 427.9), 30 ps before the other copies' (467.6 to 468.7), where the tree
 stage had built that crossing at -13.9 ps on the placement's estimate. At
 FF every crossing is within 28.2 ps. The tree stage's estimates and the
-routed skews now differ by up to 58 ps. One candidate is the first ECO
-round's clock repeaters, which took loads off four branch nets and so made
-the loads left on those nets earlier; this was not checked.
+routed skews now differ by up to 58 ps. The clock path of one of those registers, ``u_merge.prio[20]``, on the
+flow's SDC at SS with sign-off's extraction of each layout: on the routed
+base layout its leaf ``clkbuf_leaf_13__09576_`` took 67.2 ps; after the
+ECO rounds 50.1 ps, since the first round's clock repeater on its branch
+net ``clknet_1_0_0__09576_`` took three of that net's loads away. So the
+repeater rule accounts for about 17 ps of the move, and the rest lies
+between the tree stage's estimate and the routed base layout; neither part
+was traced further.
 
 Flat timing's clock reference is the top's own 3,378 registers on clk,
 with a mean clock arrival of 420.2 ps at SS and 280.6 ps at FF: the

@@ -214,8 +214,10 @@ weaknesses and the limits of what was checked.
   layout after the ECO rounds reads u_lookup1's hit crossing at -71.9 ps
   and u_lookup3's at -63.0 ps at SS (44.4 ps allowed; all within 28.2 ps
   at FF). u_lookup1's top hit registers are clocked 30 ps before the other
-  copies'. The first ECO round's clock repeaters, which take loads off four
-  branch nets, are a candidate cause that was not checked. (s06 had missed
+  copies'. The first ECO round's clock repeater on their branch net took
+  three loads away and made their leaf 17 ps earlier at SS; the rest of
+  the move lies between the tree stage's estimate and the routed base
+  layout, and was not traced further. (s06 had missed
   at u_lookup0 with the hand-set trims; s07, without spares and before its
   ECO rounds, read at most 35.3 ps.)
 - The top's side of the partition input crossings is bounded in its flow
