@@ -245,3 +245,17 @@ Result
 ``make signoff`` exited 2 after 5 h 1 min: partition SIGNOFF PASS, top
 SIGNOFF FAIL on its clk port skew, and ``make checks`` failed the two hit
 crossings at SS. Release 1.2 is not named on this build.
+
+Pictures
+--------
+
+.. image:: images/s08_daman_acl_route.png
+
+The top as routed after its ECO rounds (``make daman_acl-route-image`` on
+s08's build): the four partitions' abstracts beside the spine, the action
+SRAM in the spine's north half and the two VLAN SRAMs in its south half.
+
+.. image:: images/s08_acl_lookup_route.png
+
+The partition as routed after its second ECO round (``make
+acl_lookup-route-image``).
