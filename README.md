@@ -15,8 +15,8 @@ partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
 **Status: release 1.1 (run s04's build) is the last signed-off release.
-Release 1.2's run of record, s08, signed off the partition and missed one
-item at the top.** Run s08 was one `make signoff SIGNOFF_RECORD=--record`
+Release 1.2's run of record, s08, signed off the partition; the top
+missed one sign-off check and two own targets.** Run s08 was one `make signoff SIGNOFF_RECORD=--record`
 on a fresh clone of commit cb1594d with an empty build folder and HOME
 (`runs/s08_release_1_2.rst`):
 
@@ -24,8 +24,9 @@ on a fresh clone of commit cb1594d with an empty build folder and HOME
   `--release` afterwards (29 passed). Setup +34.1 ps, hold +8.0 ps at FF,
   worst data slew 302.7 ps, IR drop 0.324%, 12,757 cells of which 180 are
   spares. Its two ECO rounds closed run p12's misses (p13).
-- Top: **SIGNOFF FAIL** on one item of 30 checks: sign-off's port skew
-  counts the first flop of scan chain 1, `u_regs.range_low[220]`, which
+- Top: **SIGNOFF FAIL** on one check, `clocks`, with 28 checks passed:
+  sign-off's clk port skew at SS and TT counts the first flop of scan
+  chain 1, `u_regs.range_low[220]`, which
   came 61.3 ps after the mean register arrival at SS (45.6 ps at TT)
   against 44.4 ps, behind a clock repeater of the first ECO round. The
   tree's port balance and the ECO's leaf for late port registers both left
@@ -34,8 +35,8 @@ on a fresh clone of commit cb1594d with an empty build folder and HOME
   other check passed: setup +27.2 ps, hold +8.6 ps at FF, worst data slew
   255.6 ps, clock slew 52.9 ps, IR drop 0.753%, DRC on the sampled
   windows and LVS clean; 25,506 cells (348 spares) and 3,445.2 um2 of cell
-  area, 10.7% more than s05's, mostly hold buffers on scan links (9,157
-  hold buffers against 7,577).
+  area, 10.7% more than s05's, mostly hold buffers (9,157 against 7,577,
+  the most of the new ones on scan links).
 - Own checks (`make checks`): scan shift, four-state simulation and flat
   timing passed (flat setup +27.4 ps at SS, hold +8.6 ps at FF); the
   targets check failed two of 53, the hit crossings of u_lookup1 (-71.9 ps)
