@@ -229,6 +229,13 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
   }
 }
 
+# PARTITION CROSSINGS
+# ECO_CROSSING_SKEW (ps), where set (the top): each copy's key and hit crossings are balanced
+# again on the layout, after the clock edits above (flow/daman_acl/crossing_balance.tcl).
+if {[env_var_exists_and_non_empty ECO_CROSSING_SKEW]} {
+  source $::env(PROJECT_ROOT)/flow/daman_acl/crossing_balance.tcl
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

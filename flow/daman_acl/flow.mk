@@ -84,8 +84,14 @@ daman_acl-finish: daman_acl-abstract
 # leaves (run s02: one setup and one hold miss of under 1 ps after the first round's hold
 # buffers were routed); a round with nothing to mend keeps the routing as it is. Sign-off and
 # the hand-off read the eco3 variant. Runs t13 and t14 made eco2 and eco3 on s02's build.
+# ECO_CROSSING_SKEW: a copy whose key or hit crossing reads over 20 ps at SS or FF on the
+# layout has its branch or its top hit registers' clock moved (flow/daman_acl/crossing_balance.tcl).
+# The round reads the partition as its view and insertion table; on run s08's final layout flat
+# timing read each copy's rank 5 and rank 9 registers 12 to 16 ps later at SS than the round
+# did, and 2 to 4 ps earlier at FF, so 20 ps leaves about 8 ps of the 44.4 ps limit (5% of the
+# period) for the flat run's reading.
 DAMAN_ACL_ECO_MARGINS ?= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CLOCK_SLEW=120 \
-	ECO_PORT_SKEW=40
+	ECO_PORT_SKEW=40 ECO_CROSSING_SKEW=20
 DAMAN_ACL_VARIANTS := $(DAMAN_ACL_WORK)/results/asap7/daman_acl
 DAMAN_ACL_FINAL    := $(DAMAN_ACL_VARIANTS)/eco3
 
