@@ -218,6 +218,24 @@ No figure of the branches is entered by hand, so any placement gets its own
 targets. Macro clock pins hang on the register tree, not on a separate macro
 tree.
 
+The tree stage works from the placement's estimate, and the routed layout
+moves the top's registers against it: in run s08 the hit registers of
+``u_lookup1`` and ``u_lookup3``, which sit behind one clock gate on a far leaf
+of their own, came 57 ps earlier than estimated (17 ps of it from the first
+ECO round's clock repeater), and flat timing read those two hit crossings at
+-71.9 and -63.0 ps at SS against 44.4 ps. So each ECO round on the routed top
+balances the crossings again from sign-off's extraction of the round before
+(``flow/daman_acl/crossing_balance.tcl``): where a copy's key or hit skew reads
+over 20 ps at SS or FF, a delay buffer leaves its branch (the partition comes
+earlier by that stage's measured delay), or a delay buffer goes ahead of its
+top hit registers on each leaf net that clocks them, one stage at a time and
+only while the copy's largest skew falls. A partition that comes too early
+gets a delay buffer at the launch end of its branch. The round reads the
+partition as its view and insertion table, not its netlist; on s08's final
+layout flat timing read the copies' registers 12 to 16 ps later at SS than
+that reading and 2 to 4 ps earlier at FF, which the 20 ps threshold leaves
+room for within the 44.4 ps limit.
+
 Budgets
 -------
 
@@ -254,10 +272,19 @@ halves of wire. Run c04 read the joined nets and raised reset and hit from
 30% to 35%, while key and configuration stayed at 55% and 50%.
 
 The top's flow holds its side of the key, configuration and reset crossings
-to the same budgets, counted from the launching register's clock, with a
-maximum delay after the tree (``flow/daman_acl/flow.sdc``). Without it the
-top had spent up to 61% of the period outside some of those inputs (run
-c05); with it the shares read on s07 are at most 48%, 43% and 29%.
+to the same budgets with a maximum delay after the tree
+(``flow/daman_acl/flow.sdc``). Flat timing counts the time outside from the
+copy's mean register clock arrival, so the bound at each copy's group is the
+budget less the latest launching register's lead over the copy's registers
+(the copy's clk pin arrival plus its rank 5 insertion, at SS), and the
+partition view's setup time at each pin is added to the bound, since the
+maximum-delay check takes it as well. Without any bound the top had spent
+up to 61% of the period outside some of those inputs (run c05). With the
+bare budget counted from the launching register's clock, s08 read
+``u_lookup2``'s configuration inputs at 53.6% (budget 50%: the launching
+register came 36 ps after the copy's registers, and the view's setup time
+of -21 ps loosened the check) and ``u_lookup0``'s reset input at 35.5%
+(35%).
 
 The partition's flow does not read that file. ``flow/acl_lookup/flow.sdc``
 sets ``::acl_lookup_budget_file`` to
