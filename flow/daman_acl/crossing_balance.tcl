@@ -22,10 +22,14 @@
 #   - a delay buffer of the copy's branch (clkbranch_<copy>_delay_<n>, the launch end first)
 #     leaves the branch: the partition comes earlier by that stage's delay, which is measured
 #     before the move;
-#   - a delay buffer (BUFx2) goes in front of the top hit registers of that copy, on each leaf
-#     net that clocks them: the hit registers come later. Its delay is read after the move, and
-#     the move is taken back if it does not lower the largest skew.
-# A partition that comes too early gets a delay buffer at the launch end of its branch.
+#   - a delay buffer (BUFx4f) goes in front of the top hit registers of that copy, on each leaf
+#     net that clocks them, except registers at a port (scan chain ends), which sign-off holds
+#     to the port skew: the hit registers come later. Its delay is read after the move, with an
+#     estimate of the new net's wire, and the move is taken back if it does not lower the
+#     largest skew.
+# A partition that comes too early (or hit registers that come too late) first loses an earlier
+# round's delay buffers ahead of its hit registers, then gets a delay buffer at the launch end of
+# its branch.
 # Removed and new cells' nets are routed again by the round.
 
 set crossing_limit [expr {$::env(ECO_CROSSING_SKEW)}]
@@ -136,6 +140,8 @@ proc crossing_bypass {block inst} {
 set ::crossing_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::crossing_added 0
 set ::crossing_removed 0
+set ::crossing_name_index 0
+set ::crossing_hit_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set crossing_copies {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "acl_lookup"} {
@@ -144,6 +150,37 @@ foreach inst [$block getInsts] {
 }
 if {[llength $crossing_copies] != 4} {
   error "ECO: [llength $crossing_copies] partition copies found, expected 4"
+}
+
+# A cell and net name that no earlier round has taken: stem_<n> and stem_<n>_net.
+proc crossing_free_name {block stem} {
+  while {1} {
+    set name "${stem}_$::crossing_name_index"
+    incr ::crossing_name_index
+    if {[$block findInst $name] eq "NULL" && [$block findNet "${name}_net"] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
+# A new net has no extracted parasitics, so the timer would see its pins alone. Its wire is
+# given as a capacitance: the half perimeter of its pins' box, a quarter more for the tree, at
+# the platform's clock wire figure (0.1445 fF/um). In run s09's first round, without it, the
+# BUFx2 ahead of 8 and 16 hit registers read about 20 ps a stage where the extraction of the
+# routed round gave 41.7 and 47.9 ps at SS.
+proc crossing_wire_load {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] -> x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} return
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set_load [expr {1.25 * $hpwl * 0.1445}] [get_nets [$net getName]]
 }
 
 # Each move returns 1 where it was taken, 0 where it would not lower the copy's largest skew.
@@ -168,6 +205,8 @@ proc crossing_delay_hit {block copy worst} {
   lassign [crossing_register_clocks $copy] key_clocks hit_clocks
   set groups [dict create]
   foreach pin $hit_clocks {
+    # A register at a port (a scan chain's end) stays: sign-off holds it to the port skew.
+    if {[info exists ::port_registers] && [dict exists $::port_registers [get_full_name [$pin instance]]]} continue
     set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "ECO: no clock pin in the database for [get_full_name $pin]"
@@ -175,7 +214,6 @@ proc crossing_delay_hit {block copy worst} {
     dict lappend groups [[$iterm getNet] getName] $iterm
   }
   set inserted {}
-  set index $::crossing_added
   dict for {net_name iterms} $groups {
     set leaf_net [$block findNet $net_name]
     set x_sum 0
@@ -185,9 +223,8 @@ proc crossing_delay_hit {block copy worst} {
       incr x_sum $x
       incr y_sum $y
     }
-    set name "eco_hit_delay_$index"
-    incr index
-    set buffer [odb::dbInst_create $block $::crossing_delay_master $name]
+    set name [crossing_free_name $block eco_hit_delay]
+    set buffer [odb::dbInst_create $block $::crossing_hit_master $name]
     $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $leaf_net
@@ -198,6 +235,7 @@ proc crossing_delay_hit {block copy worst} {
       $iterm disconnect
       $iterm connect $output
     }
+    crossing_wire_load $output
     lappend inserted [list $buffer $leaf_net $output $iterms]
   }
   set after [crossing_skews $copy $::crossing_insertion]
@@ -230,13 +268,49 @@ proc crossing_delay_hit {block copy worst} {
   return 1
 }
 
+# An earlier round's delay buffer ahead of the copy's hit registers leaves: the hit registers
+# come earlier by its delay, which is measured before the move on the extracted layout.
+proc crossing_remove_hit_delay {block copy skews worst} {
+  lassign [crossing_register_clocks $copy] key_clocks hit_clocks
+  set stages {}
+  foreach pin $hit_clocks {
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[string match eco_hit_delay_* [$inst getName]] && $inst ni $stages} {
+      lappend stages $inst
+    }
+  }
+  if {![llength $stages]} { return 0 }
+  # The stage with the most of the copy's hit registers, and its delay.
+  set delay_ss 0.0
+  set delay_ff 0.0
+  foreach stage $stages {
+    lassign [crossing_stage_delay $stage] ss ff
+    set delay_ss [expr {$delay_ss + $ss / [llength $stages]}]
+    set delay_ff [expr {$delay_ff + $ff / [llength $stages]}]
+  }
+  lassign $skews key_ss hit_ss key_ff hit_ff
+  set predicted [list $key_ss [expr {$hit_ss - $delay_ss}] $key_ff [expr {$hit_ff - $delay_ff}]]
+  if {[crossing_worst $predicted] >= $worst} { return 0 }
+  foreach stage $stages {
+    set name [$stage getName]
+    lappend ::eco_extra_nets [crossing_bypass $block $stage]
+    incr ::crossing_removed
+    puts "ECO crossings $copy: hit register delay buffer $name removed"
+  }
+  return 1
+}
+
 proc crossing_delay_branch {block copy worst} {
   set launch [$block findInst "clkbranch_${copy}_launch"]
   if {$launch eq "NULL"} {
     error "ECO: no branch launch buffer clkbranch_${copy}_launch"
   }
   set launch_net [[$launch findITerm Y] getNet]
-  set name "clkbranch_${copy}_delay_eco$::crossing_added"
+  set name [crossing_free_name $block "clkbranch_${copy}_delay_eco"]
   set buffer [odb::dbInst_create $block $::crossing_delay_master $name]
   lassign [$launch getLocation] x y
   $buffer setLocation $x $y
@@ -250,6 +324,7 @@ proc crossing_delay_branch {block copy worst} {
   }
   [$buffer findITerm A] connect $launch_net
   [$buffer findITerm Y] connect $output
+  crossing_wire_load $output
   set after [crossing_skews $copy $::crossing_insertion]
   if {[crossing_worst $after] >= $worst} {
     foreach iterm $loads {
@@ -278,7 +353,7 @@ foreach copy [lsort $crossing_copies] {
     if {$late > 0} {
       set order {remove_stage delay_hit}
     } else {
-      set order {delay_branch delay_hit}
+      set order {remove_hit_delay delay_branch}
     }
     set taken 0
     foreach move $order {
@@ -286,6 +361,7 @@ foreach copy [lsort $crossing_copies] {
         remove_stage { set taken [crossing_remove_stage $block $copy $skews $worst] }
         delay_hit { set taken [crossing_delay_hit $block $copy $worst] }
         delay_branch { set taken [crossing_delay_branch $block $copy $worst] }
+        remove_hit_delay { set taken [crossing_remove_hit_delay $block $copy $skews $worst] }
       }
       if {$taken} break
     }
@@ -299,7 +375,7 @@ foreach copy [lsort $crossing_copies] {
   }
   puts "ECO crossings $copy after: [crossing_format $skews]"
 }
-puts "ECO crossings: $crossing_removed branch delay buffers removed, $crossing_added added"
+puts "ECO crossings: $::crossing_removed delay buffers removed, $::crossing_added added"
 
 # The SDC sets the derates again.
 read_sdc $::env(SDC_FILE)
