@@ -229,8 +229,12 @@ balances the crossings again from sign-off's extraction of the round before
 over 20 ps at SS or FF, a delay buffer leaves its branch (the partition comes
 earlier by that stage's measured delay), or a delay buffer goes ahead of its
 top hit registers on each leaf net that clocks them, one stage at a time and
-only while the copy's largest skew falls. A partition that comes too early
-gets a delay buffer at the launch end of its branch. The round reads the
+only while the copy's largest skew falls. Hit registers at a port (scan chain
+ends) keep their leaves, since sign-off holds them to the port skew. Where
+the partition comes too early or the hit registers too late, an earlier
+round's hit delay buffers leave first, then a delay buffer goes in at the
+launch end of the branch. A new buffer's net has no extraction yet, so its
+wire is given as a capacitance from its pins' box. The round reads the
 partition as its view and insertion table, not its netlist; on s08's final
 layout flat timing read the copies' registers 12 to 16 ps later at SS than
 that reading and 2 to 4 ps earlier at FF, which the 20 ps threshold leaves
