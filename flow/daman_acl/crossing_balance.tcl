@@ -152,12 +152,17 @@ if {[llength $crossing_copies] != 4} {
   error "ECO: [llength $crossing_copies] partition copies found, expected 4"
 }
 
-# A cell and net name that no earlier round has taken: stem_<n> and stem_<n>_net.
+# A cell and net name that no round has taken: stem_<n> and stem_<n>_net. A name that this round
+# freed stays taken, since the round knows its cells by name (eco.tcl's "before"): in run s09's
+# second round a new eco_hit_delay_4, named after the first round's cell that the round had
+# just removed, was taken as that cell unmoved, locked where it was placed, and detailed
+# placement stopped on its overlap (DPL-0033).
 proc crossing_free_name {block stem} {
   while {1} {
     set name "${stem}_$::crossing_name_index"
     incr ::crossing_name_index
-    if {[$block findInst $name] eq "NULL" && [$block findNet "${name}_net"] eq "NULL"} {
+    if {[$block findInst $name] eq "NULL" && [$block findNet "${name}_net"] eq "NULL"
+        && !([info exists ::before] && [dict exists $::before $name])} {
       return $name
     }
   }
