@@ -346,6 +346,19 @@ proc crossing_delay_branch {block copy worst} {
   return 1
 }
 
+# The round's earlier clock edits (repeaters on slow clock nets, leaves of late port registers)
+# made nets that have no extraction either: they get the same wire estimate before the first
+# reading. In run s09's first round the repeater on clknet_1_0_0__09576_, read without its
+# wire, put u_lookup0's hit registers about 30 ps earlier than the next round's extraction did.
+foreach inst [$block getInsts] {
+  if {[info exists ::before] && [dict exists $::before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      crossing_wire_load [$iterm getNet]
+    }
+  }
+}
+
 foreach copy [lsort $crossing_copies] {
   set skews [crossing_skews $copy $::crossing_insertion]
   set worst [crossing_worst $skews]
