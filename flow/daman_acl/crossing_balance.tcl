@@ -368,8 +368,14 @@ foreach copy [lsort $crossing_copies] {
     lassign $skews key_ss hit_ss key_ff hit_ff
     # Positive: the partition comes late against the middle of its key and hit registers.
     set late [expr {($key_ss - $hit_ss + $key_ff - $hit_ff) / 4.0}]
-    if {$late > 0} {
+    # A branch stage out lowers the key skew as much as it raises the hit skew, so it comes
+    # first only while the key crossing reads positive at both corners. In run s09 the first
+    # round took two of u_lookup0's stages for a key skew of -30.5 ps at FF, where one stage and a
+    # hit delay buffer would have left about 20 ps.
+    if {$late > 0 && min($key_ss, $key_ff) > 0} {
       set order {remove_stage delay_hit}
+    } elseif {$late > 0} {
+      set order {delay_hit remove_stage}
     } else {
       set order {remove_hit_delay delay_branch}
     }
