@@ -161,7 +161,9 @@ their ``+test`` argument in ``designs/daman_acl.json``.
        hit register arrivals and the partition's own insertion at SS and
        FF, for the smallest worst skew over both corners. Hand-set trims
        (run s04: worst 27.9 ps) missed on a third placement (run s06:
-       50.1 ps), so none remains.
+       50.1 ps), so none remains. Routing moved the estimate again (run
+       s08: -71.9 ps), so the ECO rounds balance the crossings once more on
+       the routed layout (run s09, second round: worst -36.1 ps).
      - targets ``skew/*`` from flat timing
    * - R11
      - The testbench saw the partitions only through the top's ports, so a

@@ -338,29 +338,36 @@ s06). The chip must therefore balance its clock to the mean arrival at the
 top's own registers. On the routed top of run s08 (release 1.2's run of
 record, after its ECO rounds) that is 420.2 ps at SS and 280.6 ps at FF
 behind the ``clk`` port, over 3,378 registers (s07, before its ECO rounds:
-425.5 and 281.5 ps). s08's top is not signed off (see Known limits), so
-the figure may move with the next build.
+425.5 and 281.5 ps; s09, a development build of the top from its tree
+stage: 422.7 and 282.5 ps). s08's top is not signed off (see Known limits),
+so the figure may move with the next build.
 
 The partitions' budgets hold at the top too. The top's flow bounds its
-side of each partition input crossing by the budget, and flat timing reads
-the share of the period spent outside each port group (run s08, against the
-budgets in force):
+side of each partition input crossing by the budget less the launching
+registers' lead over the copy's own registers, with the view's setup time
+at each pin added (plan, Budgets), and flat timing reads the share of the
+period spent outside each port group. Run s09 (the top's second ECO round
+on s08's partition), against the budgets in force, with s08's figure where
+it differs by more than 0.02:
 
-==========  ===========  ===========  ===========  ===========  ======
-group       u_lookup0    u_lookup1    u_lookup2    u_lookup3    budget
-==========  ===========  ===========  ===========  ===========  ======
-key_in      0.517        0.499        0.478        0.524        0.55
-cfg_in      0.373        0.366        0.536        0.492        0.50
-reset_in    0.355        0.339        0.299        0.325        0.35
-hit_out     0.337        0.306        0.262        0.282        0.35
-==========  ===========  ===========  ===========  ===========  ======
+==========  ===============  ===========  ===============  ===========  ======
+group       u_lookup0        u_lookup1    u_lookup2        u_lookup3    budget
+==========  ===============  ===========  ===============  ===========  ======
+key_in      0.503            **0.551**    0.443 (0.478)    0.489        0.55
+cfg_in      0.363            0.433        0.477 (0.536)    0.457        0.50
+reset_in    0.314 (0.355)    0.347        0.277            0.314        0.35
+hit_out     0.329            0.345        0.242            0.245        0.35
+==========  ===============  ===========  ===============  ===========  ======
 
-Two groups spend more than their budgets on s08: u_lookup2's
-configuration inputs and u_lookup0's reset input. Flat timing still meets
-setup across every crossing (worst port slack 192.6 ps at SS, 37.4 ps at
-FF), but a partition built to its own constraints is not guaranteed those
-margins there until the top keeps within the budgets (on s07, without
-spares and before its ECO rounds, every group was within them).
+The two groups over their budgets on s08 are within them on s09.
+u_lookup1's key inputs spend 0.551 of 0.55 (0.9 ps over): the ECO rounds
+took two delay buffers out of that copy's clock branch to balance its hit
+crossing, so its registers come earlier and the time outside its inputs
+grows, and the round's bound, read on the partition's view, did not hold
+it under flat timing's reading. Flat timing meets setup across every
+crossing (worst port slack 161.7 ps at SS, 29.4 ps at FF). A partition
+built to its own constraints is not guaranteed its key-input margin at
+u_lookup1 until the top keeps within the budget there.
 
 The kit ships no layout for the fakeram7 macros. The flow therefore writes
 their cells empty (the platform's ``GDS_ALLOW_EMPTY``), and sign-off treats
@@ -407,10 +414,16 @@ Both levels pass sign-off. Open:
   hand-set trims of that release. The flow now derives each branch's
   target at the tree stage; on s08, the first full build made that way,
   u_lookup1's and u_lookup3's hit crossings read -71.9 and -63.0 ps at SS
-  after the ECO rounds, so s08's views are not for integration.
+  after the ECO rounds, so s08's views are not for integration. The ECO
+  rounds now balance the crossings again on the routed layout; on the
+  development run s09 (second round) the worst crossing read -36.1 ps
+  (u_lookup1's key crossing at FF). The rounds read the partition as its
+  view, and flat timing reads its registers 12 to 16 ps later at SS and 2.7
+  to 3.6 ps earlier at FF than they do; that difference was not traced.
 - s08's top failed sign-off's clk port skew at the first flop of scan
-  chain 1 (61.3 ps at SS against 44.4 ps); the views of release 1.1 (s04)
-  remain the signed-off ones.
+  chain 1 (61.3 ps at SS against 44.4 ps); with the scan chain ports in
+  the flow's port register lists, s09's top passed it. The views of
+  release 1.1 (s04) remain the signed-off ones.
 - Port skew: closed at the tree stage (21.4 ps at SS in s04). The flow's
   port balance holds the clk port registers within 20 ps of the register
   mean at the placement's estimate.

@@ -810,3 +810,25 @@ setup, unless the record says otherwise.
      - not read
      - not read
      - s08_release_1_2.rst
+   * - s09a
+     - daman_acl
+     - 592056d (top from its tree on s08's partition and placement)
+     - first ECO round routed (crossing balance: 3 branch delay buffers out, 11 buffers in); second round stopped on a name taken by the first (dbInst_create NULL)
+     - +26.2 before the first round (sign-off extraction, SS)
+     - not read
+     - -42.9 before the first round (sign-off extraction, FF)
+     - 0
+     - not read
+     - not read
+     - s09_top_crossings.rst
+   * - s09
+     - daman_acl
+     - 43d99aa, 6543b4f (first and second ECO rounds; top from its tree on s08's partition and placement)
+     - GDS after two ECO rounds (eco2); sign-off: 29 passed, failed only the stale pending row (clk port skew passed, 18.7 ps at SS); checks pass, targets 53 of 53 (worst crossing -36.1 ps)
+     - +23.2 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (router); 0 beyond the stock rules on the sampled windows, LVS clean
+     - 3,455.5
+     - s09_top_crossings.rst

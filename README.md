@@ -15,57 +15,65 @@ partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
 **Status: release 1.1 (run s04's build) is the last signed-off release.
-Release 1.2's run of record, s08, signed off the partition; the top
-missed one sign-off check and two own targets.** Run s08 was one `make signoff SIGNOFF_RECORD=--record`
-on a fresh clone of commit cb1594d with an empty build folder and HOME
-(`runs/s08_release_1_2.rst`):
+Release 1.2 is not named yet.** Its run of record, s08, signed off the
+partition; the top missed one sign-off check (clk port skew at the first
+flop of a scan chain) and two own targets (two hit crossings). The
+development run s09 then rebuilt the top from its clock tree stage on s08's
+partition and placement with the fixes for all three, and they closed
+there. What release 1.2 still needs is one clean `make signoff` of the
+current commit, a second build under another condition through the top's
+final database, `--release` at both levels and `make handoff`.
+
+Run s08 (`runs/s08_release_1_2.rst`) was one `make signoff
+SIGNOFF_RECORD=--record` on a fresh clone of commit cb1594d with an empty
+build folder and HOME:
 
 - Partition: **SIGNOFF PASS** (28 passed) with `--record`, and with
   `--release` afterwards (29 passed). Setup +34.1 ps, hold +8.0 ps at FF,
   worst data slew 302.7 ps, IR drop 0.324%, 12,757 cells of which 180 are
-  spares. Its two ECO rounds closed run p12's misses (p13).
-- Top: **SIGNOFF FAIL** on one check, `clocks`, with 28 checks passed:
-  sign-off's clk port skew at SS and TT counts the first flop of scan
-  chain 1, `u_regs.range_low[220]`, which
-  came 61.3 ps after the mean register arrival at SS (45.6 ps at TT)
-  against 44.4 ps, behind a clock repeater of the first ECO round. The
-  tree's port balance and the ECO's leaf for late port registers both left
-  the scan chain ports out. Both take them in from the commit after s08,
-  which has not been built; the item stands in `signoff/pending`. Every
-  other check passed: setup +27.2 ps, hold +8.6 ps at FF, worst data slew
-  255.6 ps, clock slew 52.9 ps, IR drop 0.753%, DRC on the sampled
-  windows and LVS clean; 25,506 cells (348 spares) and 3,445.2 um2 of cell
-  area, 10.7% more than s05's, mostly hold buffers (9,157 against 7,577,
-  the most of the new ones on scan links).
-- Own checks (`make checks`): scan shift, four-state simulation and flat
-  timing passed (flat setup +27.4 ps at SS, hold +8.6 ps at FF); the
-  targets check failed two of 53, the hit crossings of u_lookup1 (-71.9 ps)
-  and u_lookup3 (-63.0 ps) at SS against 44.4 ps, where the tree stage had
-  built them within 14 ps on the placement's estimate. Flat timing also
-  reads two partition port groups over their budgets (u_lookup2's
-  configuration inputs at 0.536 of 0.50, u_lookup0's reset at 0.355 of
-  0.35).
-- The second build s08b (7 CPUs, a checkout path 28 characters longer,
-  another environment variable) gave equal databases for the partition at
-  every stage to its final one and its abstract, and for the top through
-  its global route. Its top route was killed by the OOM killer beside
-  s08's sign-off, so the top's final databases were not compared.
-- Spare cells stand in both levels' layouts (180 in the partition, 348 at
-  the top) and pass structure, LVS and equivalence at both levels.
+  spares.
+- Top: **SIGNOFF FAIL** on one check, `clocks`: the clk port skew counts
+  the first flop of scan chain 1, which came 61.3 ps after the mean
+  register arrival at SS against 44.4 ps; the flow's port balance had left
+  the scan chain ports out. Every other check passed (setup +27.2 ps, hold
+  +8.6 ps at FF, IR drop 0.753%, DRC on the sampled windows and LVS clean;
+  25,506 cells, 348 of them spares, 3,445.2 um2).
+- `make checks`: scan shift, four-state simulation and flat timing passed;
+  the targets check failed the hit crossings of u_lookup1 (-71.9 ps) and
+  u_lookup3 (-63.0 ps) at SS against 44.4 ps, and flat timing read two
+  partition input groups over their budgets (u_lookup2's configuration
+  inputs at 0.536 of 0.50, u_lookup0's reset at 0.355 of 0.35).
+- The second build s08b was equal to s08 for the partition at every stage
+  and for the top through its global route; its top route was killed by
+  the OOM killer, so the top's final databases were not compared.
 
-So release 1.2 is not named yet: the top needs another clean `make
-signoff` with the scan chain ports in the port register lists, the two
-hit crossings and the two port groups brought within their bounds, and
-the second build through the top's final database. Release 1.3's ECN mark has
-its functional half in CI and its layout script (`eco/ecn_layout.tcl`),
-which has run only as far as its global route on s08's base layout.
+Run s09 (`runs/s09_top_crossings.rst`) is a development run, not a run of
+record: the top from its tree stage through two ECO rounds on s08's
+partition and top placement, with the scan chain ports in the port
+register lists, the ECO rounds balancing the partition crossings again on
+the routed layout, and the partition input bounds counted from each copy's
+own registers. Sign-off and the own checks read its second round (the
+eco2 variant; `make signoff` builds a third):
 
-The figures in the lists and the table below are still those of s04 and
-s05 except where s08 is named. s08's figures come from commit cb1594d; the
-commits after it take the scan chain ports into the port register lists
-(c3995e1, not yet built) and add the ECN layout script and documents. This
-README describes commit f0ec950 and later commits that change only
-documents.
+- Sign-off: 29 checks passed. Its one failure was the stale `signoff/pending`
+  row for the clk port skew, which passed (18.7 ps at SS, 13.0 at TT, 10.5
+  at FF over 392 port registers; the row is removed after s09). Setup
+  +23.2 ps, hold +9.1 ps at FF, worst data slew 283 ps, clock slew 52.4 ps,
+  IR drop 0.786%, DRC on the sampled windows and LVS clean, and the record
+  check passed against s08's figures (3,455.5 um2 of cell area).
+- Own checks: scan shift, four-state simulation and flat timing passed
+  (setup +22.6 ps at SS, hold +8.6 ps at FF), and the targets check passed
+  53 of 53: every partition crossing within 44.4 ps, the worst -36.1 ps
+  (u_lookup1's key crossing at FF). Flat timing reads u_lookup1's key
+  inputs at 0.551 of the period against their 0.55 budget (0.9 ps over);
+  the two groups over budget on s08 are within them.
+
+The figures in the lists and the table below are those of s04 and s05
+except where s08 or s09 is named. s08's figures come from commit cb1594d,
+s09's from commits 43d99aa and 6543b4f (its first and second ECO rounds).
+The commits after 6543b4f change the crossing balance's wire estimate and
+order of moves (tried only on s09's layouts up to the moves, not routed)
+and the documents. This README describes commit S09_README_COMMIT.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
@@ -131,10 +139,10 @@ here, t15 for the port balance).
 | setup, SS 0.63 V 100 C, 888.89 ps | slack at least 0 | partition +22.3 ps; top +9.3 ps (an output budget; +37.8 ps on register paths); flat +20.5 ps (s04). s05: partition +15.7 ps; top +10.2 ps (register path; outputs +85.9 ps); flat +10.2 ps | sign-off; flat timing |
 | hold, every corner | slack at least 0 | partition +19.5 ps (FF); top +10.3 ps at SS and TT, +10.2 ps at FF; flat +10.2 ps (FF) (s04). s05: partition +18.4 ps (FF); top +18.9 ps at SS, +9.7 ps at FF; flat +9.7 ps (FF) | sign-off; flat timing |
 | slew | at most 320 ps (data), 60 ps (clock) | partition 0 over (worst 317.9 ps); top 0 over (worst 259.1 ps); clock slew at most 48.3 ps (top), 25.5 ps (partition); flat, pins on the nets through the partition pins: 0 of 1,726 over (s04). s05: partition worst 306.7 ps, top 279.3 ps, clock slew at most 52.6 ps (top), 25.8 ps (partition), flat 0 of 1,735 over | sign-off; flat timing |
-| clock skew at the ports | clk port registers within 44.4 ps of the mean register arrival | top 21.4 ps at SS, 20.5 ps at TT, 19.9 ps at FF (s04); 23.9, 18.7 and 15.4 ps (s05); 63.7 ps in s02 before the port balance (t15) | sign-off |
+| clock skew at the ports | clk port registers within 44.4 ps of the mean register arrival | top 21.4 ps at SS, 20.5 ps at TT, 19.9 ps at FF (s04); 23.9, 18.7 and 15.4 ps (s05); 61.3 ps at SS in s08 (a scan chain end that the flow left out); 18.7, 13.0 and 10.5 ps in the development run s09; 63.7 ps in s02 before the port balance (t15) | sign-off |
 | top port budgets | header in 400 ps, out 355 ps, APB 5 ns | constrained as limited; `sdc` and `constrained` pass | sign-off |
-| partition constraints | one set for all four copies, rebudgeted from flat timing | one set: key 55%, configuration 50%, reset 35%, hit 35% outside (first budgets 60%); flat crossings meet with a worst port slack of 116.3 ps at SS and 35.8 ps at FF (s04), 166.1 and 34.8 ps (s05) | `constraints/`, runs c02, c04; flat timing |
-| crossing skew | at most 44.4 ps between launch and capture registers | worst 23.1 ps at SS and 27.9 ps at FF (u_lookup0's key and hit crossings) over the eight crossings (s04; s03 44.1 ps at FF before the trims were recalibrated); s05 worst 24.4 ps (u_lookup0's key crossing at FF) with the same trims | own targets |
+| partition constraints | one set for all four copies, rebudgeted from flat timing | one set: key 55%, configuration 50%, reset 35%, hit 35% outside (first budgets 60%); flat crossings meet with a worst port slack of 116.3 ps at SS and 35.8 ps at FF (s04), 166.1 and 34.8 ps (s05), 161.7 and 29.4 ps (s09); the top spends at most its budget outside every group except u_lookup1's key inputs in s09 (0.551 of 0.55) | `constraints/`, runs c02, c04; flat timing |
+| crossing skew | at most 44.4 ps between launch and capture registers | worst 23.1 ps at SS and 27.9 ps at FF (u_lookup0's key and hit crossings) over the eight crossings (s04; s03 44.1 ps at FF before the trims were recalibrated); s05 worst 24.4 ps (u_lookup0's key crossing at FF) with the same trims; s08 -71.9 ps (u_lookup1's hit crossing at SS) with targets derived at the tree stage; s09 -36.1 ps (u_lookup1's key crossing at FF) with the crossings balanced again in the ECO rounds | own targets |
 | partition utilization | 56% starting figure | 57.5% of the core as placed, 57.9% as routed (s04; s05 57.9% as routed) | own targets, sign-off |
 | partition outline | about 1.6:1, pins on the spine edge | 142.614 x 228.69 um (1.604:1), 203 of 203 pins on the east edge | floorplan check, own targets |
 | channels between partitions | at most 10 um | 8.91 um | own targets |
@@ -161,14 +169,28 @@ failed the record check and two own checks. These are the misses, the
 weaknesses and the limits of what was checked.
 
 - Release 1.2's run of record s08 missed the top's clk port skew at one
-  register (61.3 ps at SS, 45.6 ps at TT, against 44.4 ps): the first flop
-  of scan chain 1, under the leaf that the first ECO round's clock repeater
-  `eco_clock17180` made late. Sign-off counts the flops at `scan_in` and
-  `scan_out` among the port registers (392); the tree's port balance and
-  the ECO's leaf for late port registers counted 388 and left the scan
-  chain ports out. Both now take them in (`flow/daman_acl/port_balance.tcl`,
-  `flow/common/eco.tcl`); no build has been made with that change. This is
-  the first attempt at this item.
+  register (61.3 ps at SS against 44.4 ps), the first flop of scan chain 1:
+  the flow's port balance and the ECO's leaf for late port registers left
+  the scan chain ports out. Both take them in since c3995e1, and the
+  development run s09 passed the item (18.7 ps at SS). The clean release
+  run has not been made with it.
+- Crossing skews: s08's hit crossings of u_lookup1 and u_lookup3 read
+  -71.9 and -63.0 ps at SS. The ECO rounds now balance each copy's
+  crossings again on the routed layout (`flow/daman_acl/crossing_balance.tcl`,
+  the second attempt after the tree-stage derivation); s09's second round
+  gave a worst of -36.1 ps (u_lookup1's key crossing at FF). The rounds read
+  the partition as its view, and flat timing reads the copies' registers
+  11.7 to 16.0 ps later at SS and 2.7 to 3.6 ps earlier at FF than they
+  do, for a reason not traced. Each round's own prediction also missed:
+  u_lookup0's hit crossing came 31 ps later than the first round predicted,
+  4.6 ps of it from a repeater read without its wire; the rest was not
+  traced. The order of moves and the wire estimate of the commits after
+  6543b4f ran only up to the moves on s09's layouts, not through routing
+  and sign-off, and s09 stopped after two of the three rounds.
+- u_lookup1's key inputs spend 0.551 of the period outside against 0.55 in
+  s09 (0.9 ps over), after the crossing balance took two delay buffers out
+  of its branch; the flow's bound holds it under the round's reading of the
+  partition, which differs from flat timing's as above.
 - The second build s08b was not built past the top's global route (its
   top route was killed by the OOM killer at 27.6 GB beside s08's
   sign-off), so two machines' top layouts after routing have not been
@@ -180,7 +202,12 @@ weaknesses and the limits of what was checked.
   traced, because those builds are gone; with the id-order fix the two
   builds of s08 are equal through the top's global route, so that swing
   no longer comes from the machine, but the repairs' sensitivity to a
-  change of the tree was not measured.
+  change of the tree was not measured. s08's 10.7% over s05 was traced one
+  step (s09 record): the tree stage's hold repair inserted 8,409 buffers
+  against 6,904, the registers' clock arrivals at the tree stage spread
+  69 ps from the 5th to the 95th percentile against 49 ps, and the 107
+  registers on far leaves (s05: 20) take 329 hold buffers (s05: 25). What
+  widened the spread was not traced.
 - The partition's ECO stage stops on DRT-1231 at `staging[44]`'s scan
   enable pin in every build of this partition (p12, p13, s08). It now
   routes that pin's net again too and tries once more (s08: 36 nets routed
