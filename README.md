@@ -73,7 +73,7 @@ except where s08 or s09 is named. s08's figures come from commit cb1594d,
 s09's from commits 43d99aa and 6543b4f (its first and second ECO rounds).
 The commits after 6543b4f change the crossing balance's wire estimate and
 order of moves (tried only on s09's layouts up to the moves, not routed)
-and the documents. This README describes commit S09_README_COMMIT.
+and the documents. This README describes commit 871d1f2 and the commit after it, which changes only this line.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
