@@ -73,7 +73,7 @@ except where s08 or s09 is named. s08's figures come from commit cb1594d,
 s09's from commits 43d99aa and 6543b4f (its first and second ECO rounds).
 The commits after 6543b4f change the crossing balance's wire estimate and
 order of moves (tried only on s09's layouts up to the moves, not routed)
-and the documents. This README describes commit 871d1f2 and the commit after it, which changes only this line.
+and the documents. This README describes commit 871d1f2 and the commits after it, which change only this README.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
@@ -222,7 +222,13 @@ weaknesses and the limits of what was checked.
   17 chosen, nine nets changed), and the layout, its sign-off and its own
   checks wait for release 1.2's database. On that layout the action SRAM's
   `rd_out[21]` lies about 120 um from the cluster, a long wire on a read
-  path whose timing has not been measured. Its mutants are drawn with seed 6, since the default draw puts
+  path whose timing has not been measured. A second dry run on s09's second
+  ECO round (the eco2 variant, `make eco-ecn-layout` with `ECN_RELEASED` set
+  to it) chose the same cluster and nine nets and read the paths it replaces
+  at out_hdr[110] and [111] with 655.1 ps of setup and 28.4 and 31.2 ps of
+  hold at sign-off's extraction; its detailed route stood at 158 violations
+  after the first pass and was stopped at the end of the session, 15 minutes
+  into the first optimization pass, so the new paths were not timed. Its mutants are drawn with seed 6, since the default draw puts
   none in the new lines; that draw leaves one partition mutant alive under
   the top's bench (`acl_best_way.sv` line 43, `prio[2]` stuck at 1).
 - s06's flat timing missed setup by 6.9 ps at `header_rank[111]`: the
