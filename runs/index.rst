@@ -832,3 +832,14 @@ setup, unless the record says otherwise.
      - 0 (router); 0 beyond the stock rules on the sampled windows, LVS clean
      - 3,455.5
      - s09_top_crossings.rst
+   * - s10
+     - acl_lookup, daman_acl
+     - e5ca9f2 (clean make signoff --record, release 1.2's run of record)
+     - both levels to GDS with three top ECO rounds; partition SIGNOFF PASS (--release 29, --record 28); top sign-off unfinished at the session's end (24 passed, none failed); flat timing passes, every crossing within 28.8 ps
+     - +30.0 (flat, SS)
+     - 0
+     - +8.6 (flat, FF)
+     - 0
+     - 0 (router); top drc not reported
+     - partition 1,628.1; top not read
+     - s10_release_1_2.rst

@@ -14,15 +14,44 @@ The top level as routed in the clean run s04 (after its ECO rounds): four
 partitions beside the spine, the VLAN SRAMs in its south half and the
 action SRAM in its north half.
 
-**Status: release 1.1 (run s04's build) is the last signed-off release.
-Release 1.2 is not named yet.** Its run of record, s08, signed off the
-partition; the top missed one sign-off check (clk port skew at the first
-flop of a scan chain) and two own targets (two hit crossings). The
-development run s09 then rebuilt the top from its clock tree stage on s08's
-partition and placement with the fixes for all three, and they closed
-there. What release 1.2 still needs is one clean `make signoff` of the
-current commit, a second build under another condition through the top's
-final database, `--release` at both levels and `make handoff`.
+**Status: release 1.1 (run s04's build) is the last named release.
+Release 1.2 is not named yet.** Its run of record s10
+(`runs/s10_release_1_2.rst`), one `make signoff SIGNOFF_RECORD=--record`
+on a fresh clone of commit e5ca9f2 with an empty build folder and HOME,
+built both levels to their final databases in 5 h 12 min (19:33 to 00:45
+UTC). On that build:
+
+- Partition: **SIGNOFF PASS** with `--release` (29 passed, record 17 of 17)
+  and with `--record` in the run (28 passed; its figures written to
+  runs/signoff.csv). It equals s08's partition at every stage database
+  (`scripts/compare_builds.sh`), so its figures are s08's: setup +34.1 ps,
+  hold +8.0 ps at FF, 12,757 cells of which 180 are spares.
+- Top: at the session's end both sign-off runs of the top were still
+  running, and no check had failed in either. The `--release` run had
+  passed 24 checks (clocks among them, with the clk port skew; ir, routing,
+  lvs, slack), with gatesim, mutants, drc, goals and record not reported;
+  s10's `--record` run had passed 24 (gatesim and mutants among them), with
+  ir, routing, drc, goals and record not reported. The top's verdict is
+  therefore open.
+- Own checks on the same databases (run beside s10 from the top's
+  `--release` extraction): scan shift through every chain of both
+  levels (4 and 20 chains, 1,050 and 7,664 flops), four-state simulation
+  (9 of 9, with its bad case seen to fail) and flat timing in both modes
+  passed: setup +30.0 ps at SS, hold +8.6 ps at FF. Every partition
+  crossing lies within 44.4 ps in flat timing, the worst 28.8 ps (u_lookup3's
+  key crossing at SS; its hit crossing -28.1 ps, and 26.2 ps at FF for
+  u_lookup0's hit crossing). Flat timing reads u_lookup1's hit outputs at
+  0.351 of the period outside against their 0.35 budget (0.9 ps over); every
+  other group is within its budget. The targets check waits on the top's
+  sign-off report and had not run. s10's own `make checks` step had not
+  started.
+
+What release 1.2 still needs: the top's sign-off verdict with `--record`
+and with `--release`, the targets check, `make handoff`, and the second
+clean build under another condition (CPU count or checkout path) through
+the top's final database, compared with s10's by `scripts/compare_builds.sh`.
+That build needs the machine to itself for its top routes (about 30 GB
+each), and was not started in this session.
 
 Run s08 (`runs/s08_release_1_2.rst`) was one `make signoff
 SIGNOFF_RECORD=--record` on a fresh clone of commit cb1594d with an empty
@@ -69,11 +98,11 @@ eco2 variant; `make signoff` builds a third):
   the two groups over budget on s08 are within them.
 
 The figures in the lists and the table below are those of s04 and s05
-except where s08 or s09 is named. s08's figures come from commit cb1594d,
-s09's from commits 43d99aa and 6543b4f (its first and second ECO rounds).
-The commits after 6543b4f change the crossing balance's wire estimate and
-order of moves (tried only on s09's layouts up to the moves, not routed)
-and the documents. This README describes commit 871d1f2 and the commits after it, which change only this README.
+except where s08, s09 or s10 is named. s08's figures come from commit cb1594d,
+s09's from commits 43d99aa and 6543b4f (its first and second ECO rounds),
+s10's from commit e5ca9f2, whose flow adds the crossing balance's wire
+estimate and order of moves to 6543b4f's; s10 is their first routed run.
+The commits after e5ca9f2 change only the documents and the run records.
 
 Run s04 ran `make signoff SIGNOFF_RECORD=--record FLOW_THREADS=12
 SIGNOFF_JOBS=12` on a fresh clone of commit 09d0cb3, with an empty build
@@ -184,9 +213,16 @@ weaknesses and the limits of what was checked.
   do, for a reason not traced. Each round's own prediction also missed:
   u_lookup0's hit crossing came 31 ps later than the first round predicted,
   4.6 ps of it from a repeater read without its wire; the rest was not
-  traced. The order of moves and the wire estimate of the commits after
-  6543b4f ran only up to the moves on s09's layouts, not through routing
-  and sign-off, and s09 stopped after two of the three rounds.
+  traced. The order of moves and the wire estimate ran through routing in
+  s10: its three rounds' predictions missed the next reading by up to 28 ps
+  (so rounds 2 and 3 took back part of round 1's buffers), and flat timing
+  of its final layout reads every crossing within 28.8 ps. A probe of
+  s09's flat timing traced part of the offset at SS: the partition's clk
+  net inside each copy (4.3 fF of wire from the pin to its root buffer)
+  adds 4.8 to 5.1 ps behind the top's pin buffer, and the slew there (22 to
+  41 ps at SS) makes the partition's insertion 6 to 11 ps longer than the
+  insertion table, which is measured with an ideal clock at the pin. Why
+  flat timing reads the copies earlier at FF was not found.
 - u_lookup1's key inputs spend 0.551 of the period outside against 0.55 in
   s09 (0.9 ps over), after the crossing balance took two delay buffers out
   of its branch; the flow's bound holds it under the round's reading of the
