@@ -835,7 +835,7 @@ setup, unless the record says otherwise.
    * - s10
      - acl_lookup, daman_acl
      - e5ca9f2 (clean make signoff --record, release 1.2's run of record)
-     - both levels to GDS with three top ECO rounds; partition SIGNOFF PASS (--release 29, --record 28); top sign-off unfinished at the session's end (24 passed, none failed); flat timing passes, every crossing within 28.8 ps
+     - both levels to GDS with three top ECO rounds; partition SIGNOFF PASS (--release 29, --record 28); top sign-off unfinished at the session's end (25 passed, none failed); flat timing passes, every crossing within 28.8 ps
      - +30.0 (flat, SS)
      - 0
      - +8.6 (flat, FF)

@@ -131,10 +131,10 @@ done. At the session's end neither had finished, and no check had failed
 in either: the ``--release`` run had passed 24 checks (lock, design, size,
 structure, crossings, placement, equiv, parasitics, electrical, slack,
 corners, lvs, grid, rtl, power, bench, coverage, exceptions, clocks with the
-clk port skew among its 16 items, constrained, sdc, ir, macros, routing);
-gatesim, mutants, drc, goals and record had not reported. s10's own run
-had passed 24 (the same less ir and routing, with gatesim and mutants),
-with ir, routing, drc, goals and record still running. Both runs were stopped by the session's end, so
+clk port skew among its 16 items, constrained, sdc, ir, macros, routing, gatesim);
+mutants, drc, goals and record had not reported. s10's own run had passed
+25 (the same less routing, with mutants), with routing, drc, goals and
+record still running. Both runs were stopped by the session's end, so
 the top's verdict and figures are open, and runs/signoff.csv holds the
 partition's s10 figures only if its record run wrote them before the stop
 (the run's checkout is not this repository's; the committed file is

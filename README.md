@@ -28,10 +28,10 @@ UTC). On that build:
   hold +8.0 ps at FF, 12,757 cells of which 180 are spares.
 - Top: at the session's end both sign-off runs of the top were still
   running, and no check had failed in either. The `--release` run had
-  passed 24 checks (clocks among them, with the clk port skew; ir, routing,
-  lvs, slack), with gatesim, mutants, drc, goals and record not reported;
-  s10's `--record` run had passed 24 (gatesim and mutants among them), with
-  ir, routing, drc, goals and record not reported. The top's verdict is
+  passed 25 checks (clocks among them, with the clk port skew; gatesim, ir,
+  routing, lvs, slack), with mutants, drc, goals and record not reported;
+  s10's `--record` run had passed 25 (gatesim, mutants and ir among them),
+  with routing, drc, goals and record not reported. The top's verdict is
   therefore open.
 - Own checks on the same databases (run beside s10 from the top's
   `--release` extraction): scan shift through every chain of both
