@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 statement of work and working concrete cases through it by hand. Each finding
-below was shown by a failing case, fixed in the plan or the specification,
-and is covered by a testbench run or a flow run. Bench runs are named by
-their ``+test`` argument in ``designs/daman_acl.json``.
+below was shown by a failing case and fixed in the plan or the specification.
+Each but R15, a rule for software, is covered by a testbench run or a flow
+run. Bench runs are named by their ``+test`` argument in
+``designs/daman_acl.json``.
 
 .. list-table::
    :header-rows: 1
@@ -214,4 +215,19 @@ their ``+test`` argument in ``designs/daman_acl.json``.
        slews against 3 (runs p09a, p09b), so the routed layout is kept.
      - CI's floorplan test (the guard stops on the untrimmed ladders and
        passes after the trim); partition sign-off ``routing`` (run p08e)
-
+   * - R15
+     - Way w of a bucket holds valid rule A, whose action drops and
+       redirects. Software replaces it with rule B in the install order:
+       value and mask first, priority row last. Between the two COMMITs the
+       way holds B's value and mask under A's valid bit, priority and
+       action, so headers that match B leave with A's action for the
+       hundreds of cycles that software takes to stage and commit the row.
+     - medium
+     - The specification states that a rule in an occupied way is replaced
+       by removing it first: priority row with the valid bit clear, then
+       value and mask, then the priority row. The hardware writes each
+       entry as committed and is unchanged.
+     - the rule in the interface specification (Table writes). The bench's
+       random table updates write value and mask whatever the way's valid
+       bit, and every header is checked against the tables as they stand;
+       no run follows the order that the rule sets.

@@ -44,12 +44,13 @@ port              dir    width    function
 ``scan_out``      out    20       scan chain outputs
 ================  =====  =======  ==============================================
 
-``out_hdr`` holds its last value while ``out_valid`` is low. ``scan_mode``
-and ``scan_en`` must be low in functional operation. Scan chains 0 to 3
-belong to the top level (chain 0 is the ``pclk`` domain, chains 1 to 3 the
-``clk`` domain). Chains ``4 + 4p`` to ``7 + 4p`` belong to partition
-``u_lookup<p>``. The chains are stitched in the layout, so in the RTL
-``scan_in`` is not read and ``scan_out`` is 0. A chain's length and
+``out_hdr`` holds its last value while ``out_valid`` is low, except at the
+third edge after ``rst_n`` falls, where it may take a header that the reset
+drops. ``scan_mode`` and ``scan_en`` must be low in functional operation. Scan
+chains 0 to 3 belong to the top level (chain 0 is the ``pclk`` domain, chains
+1 to 3 the ``clk`` domain). Chains ``4 + 4p`` to ``7 + 4p`` belong to
+partition ``u_lookup<p>``. The chains are stitched in the layout, so in the
+RTL ``scan_in`` is not read and ``scan_out`` is 0. A chain's length and
 inversion are those of the layout (integration notes).
 
 Header vector
@@ -218,12 +219,12 @@ address        name      access  fields (reset value)
 Registers marked WO read as 0 without error. The staging words and bucket
 selects are kept in the partitions, which have no read path. CORE_RESET_SEEN
 is set, and reads 1, in every ``pclk`` cycle in which the core reset is seen
-in the ``pclk`` domain, and CORE_IN_RESET reads 1 in those cycles. A write of 1
-to bit 0 clears CORE_RESET_SEEN unless the core reset is seen in the same
-cycle; writes to bit 1 and to bits [31:2] are ignored. An access to any
-other address, a write to INFO, or a COMMIT with TABLE 3, or with TABLE 0 and
-a MACRO that is neither below WAYS nor 15, ends with PSLVERR and has no
-effect.
+in the ``pclk`` domain, and CORE_IN_RESET reads 1 in those cycles. A write of
+1 to bit 0 clears CORE_RESET_SEEN at the edge that takes the write, unless the
+core reset is seen at that edge; writes to bit 1 and to bits [31:2] are
+ignored. An access to any other address, a write to INFO, or a COMMIT with
+TABLE 3, or with TABLE 0 and a MACRO that is neither below WAYS nor 15, ends
+with PSLVERR and has no effect.
 
 COMMIT fields:
 
@@ -243,22 +244,25 @@ Table writes
 ------------
 
 Software writes the staging words, then COMMIT. The COMMIT access arms one
-table write and does not complete until the table has been written. The next
-cycle with ``in_valid`` low becomes the write slot, which travels down the
-pipeline in the place of a header. The VLAN macros are written when the slot
-is at rank 2, the partition macros at rank 7 and the action macro at rank 11.
-A header that entered before the slot sees the old entry, and a header that
-entered after it sees the new one. The COMMIT access completes once the slot
-has left the pipeline, at most 64 + 12 cycles after it was armed when the
-upstream scheduler keeps its one idle cycle in 64. The APB bus is held in the
-COMMIT access until then, so no staging word can change under a write.
+table write and does not complete until the table has been written. The write
+slot is the first cycle with ``in_valid`` low sampled from the fifth ``clk``
+edge after the ``pclk`` edge that takes the COMMIT (the sixth if the
+synchronizer resolves late), and travels down the pipeline in the place of a
+header. The VLAN macros are written when the slot is at rank 2, the partition
+macros at rank 7 and the action macro at rank 11. A header that entered before
+the slot sees the old entry, and a header that entered after it sees the new
+one. The COMMIT access completes once the slot has left the pipeline, at most
+64 + 12 cycles after it was armed when the upstream scheduler keeps its one
+idle cycle in 64. The APB bus is held in the COMMIT access until then, so no
+staging word can change under a write.
 
 A rule is installed by writing its value and mask, then its priority row with
-the valid bit set. A rule is removed by writing its priority row with the
-valid bit clear. A priority row is written whole, so the other ways of the
-bucket must be written again with their current contents. Tables have no
-hardware clear and no read-back: software initialises every entry that can be
-reached, because the macros power up with unknown contents.
+the valid bit set. A rule in an occupied way is replaced by removing it first.
+A rule is removed by writing its priority row with the valid bit clear. A
+priority row is written whole, so the other ways of the bucket must be written
+again with their current contents. Tables have no hardware clear and no
+read-back: software initialises every entry that can be reached, because the
+macros power up with unknown contents.
 
 A register write takes effect when its APB access completes. ENABLE is
 sampled per header at entry, as above. DEFAULT_ACTION is used when the header
@@ -271,18 +275,19 @@ these only while no traffic depends on them.
 APB transfers
 -------------
 
-The slave follows APB with wait states. It takes an access in the setup
-phase: at the first ``pclk`` edge at which ``apb_psel`` is high and the slave
-is idle, it registers ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` and
-passes the access to the ``clk`` domain by a toggle through a two-flop
-synchronizer. The register block performs it and answers by a second
-toggle. ``apb_pready`` rises in the access phase once the answer is back,
-together with ``apb_prdata`` and ``apb_pslverr``, and falls at the edge at
-which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are all high. The next
-access can be taken at the following edge. A register access takes about 3
-to 4 ``pclk`` cycles. STATUS is answered in the ``pclk`` domain without a
-wait state, so ``apb_pready`` is high in the first access-phase cycle, and a
-STATUS access never ends with PSLVERR. One access is in flight at a time.
+The slave follows APB with wait states. It takes an access in the setup phase:
+at the first ``pclk`` edge at which ``apb_psel`` is high and the slave is
+idle, it registers ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` and passes
+the access to the ``clk`` domain by a toggle through a two-flop synchronizer.
+The register block performs it and answers by a second toggle. ``apb_pready``
+rises in the access phase once the answer is back, together with
+``apb_prdata`` and ``apb_pslverr``, and falls at the edge at which
+``apb_psel``, ``apb_penable`` and ``apb_pready`` are all high. The next access
+can be taken at the following edge. A register access other than STATUS lasts
+5 ``pclk`` cycles, setup phase included, and a COMMIT at least 6. STATUS is
+answered in the ``pclk`` domain without a wait state, so ``apb_pready`` is
+high in the first access-phase cycle, and a STATUS access never ends with
+PSLVERR. One access is in flight at a time.
 
 ``apb_prdata`` changes only when a read completes without error (with
 STATUS or with the register's value), and otherwise holds its previous
@@ -293,9 +298,10 @@ Resets
 ------
 
 Both resets are asserted and released asynchronously at the pins and are
-synchronized by two plain flip-flops in their own domain, so every register
-is reset on a clock edge. Both clocks must run during reset. Each
-synchronized reset is also synchronized into the other domain. The minimum
+synchronized by two plain flip-flops in their own domain, so every register is
+reset on a clock edge. Both clocks must run during reset. Each synchronized
+reset is also synchronized into the other domain. Until ``rst_n`` has first
+been applied, the ``clk``-domain registers hold undefined values. The minimum
 reset pulse is 4 ``pclk`` cycles (40 ns, 45 ``clk`` cycles) for either reset.
 
 ``rst_n`` alone:
@@ -309,11 +315,13 @@ reset pulse is 4 ``pclk`` cycles (40 ns, 45 ``clk`` cycles) for either reset.
 - ``in_valid`` is ignored during reset. It must be low at the first three
   rising edges of ``clk`` after ``rst_n`` rises; a header is accepted from the
   fourth.
-- In the ``pclk`` domain, CORE_RESET_SEEN is set and CORE_IN_RESET reads 1
+- The ``pclk`` domain sees the core reset from at most 3 ``clk`` cycles plus 3
+  ``pclk`` edges after ``rst_n`` falls until at most as long after it rises.
+  In the ``pclk`` domain, CORE_RESET_SEEN is set and CORE_IN_RESET reads 1
   while the core reset is seen there. Every APB access other than to STATUS
   ends in its first access-phase cycle with PSLVERR and no effect, and so does
-  an access (a COMMIT included) that the core reset cuts off. The ``pclk`` half
-  of both toggles and the holding registers are cleared.
+  an access (a COMMIT included) that the core reset cuts off. The ``pclk``
+  half of both toggles and the holding registers are cleared.
 - A COMMIT cut off by the core reset may or may not have written its table
   entry, because its slot may already have passed the macro. The entry then
   holds either its old or its new value, and software writes it again.
@@ -321,8 +329,10 @@ reset pulse is 4 ``pclk`` cycles (40 ns, 45 ``clk`` cycles) for either reset.
 ``presetn`` alone:
 
 - clears the APB slave, the holding registers, STATUS and both halves of both
-  toggles. ``apb_pready`` is low while the APB reset is seen in the ``pclk``
-  domain; an access that the master holds across the reset is served after it.
+  toggles, and does not change whether the core reset is seen in the ``pclk``
+  domain. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+  third ``pclk`` edge after ``presetn`` falls; an access that the master holds
+  across the reset is served after it.
 - In the ``clk`` domain, a COMMIT that is armed without a slot is cancelled,
   and a slot already issued completes its write without a response. No other
   core state changes, and headers are not disturbed.
@@ -355,8 +365,8 @@ in flight                                         the new value; headers in flig
 staging word write and a COMMIT                   not possible: the bus is held in the COMMIT
 two APB accesses, two register writes             not possible: one access at a time
 core reset and an APB access                      the access ends with PSLVERR, no effect
-STATUS clear and core reset in one ``pclk``       CORE_RESET_SEEN stays 1
-cycle
+STATUS clear and core reset seen at one          CORE_RESET_SEEN stays 1
+``pclk`` edge
 APB reset and a pending COMMIT                    cancelled if not yet issued, else written
                                                   without response
 core reset and APB reset together                 the effects of both; the order is free
