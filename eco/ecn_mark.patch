@@ -12,10 +12,10 @@ index fdf906c..fce1742 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index bebc7e9..cbe09e9 100644
+index bd3f485..d58e0b9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -67,7 +67,7 @@ bits         width  field                 use
+@@ -68,7 +68,7 @@ bits         width  field                 use
  [95:80]      16     ``l4_dport``          L4 destination port, key and range checks
  [103:96]     8      ``ip_proto``          IP protocol, key
  [109:104]    6      ``dscp``              DSCP, rewritten by a DSCP remark
@@ -24,7 +24,7 @@ index bebc7e9..cbe09e9 100644
  [123:112]    12     ``vid``               VLAN ID, VLAN table index, rewritten
  [126:124]    3      ``pcp``               priority code point, rewritten
  [127]        1      ``dei``               carried
-@@ -164,7 +164,8 @@ bits       width  field
+@@ -165,7 +165,8 @@ bits       width  field
  [11:9]     3      ``pcp`` value
  [12]       1      ``redirect``: replace ``egress_port``, set ``redirected``
  [20:13]    8      ``port`` value
@@ -34,7 +34,7 @@ index bebc7e9..cbe09e9 100644
  =========  =====  ==============================================
  
  Header processing
-@@ -183,6 +184,13 @@ that entered with ENABLE at 1 leaves with, in this order:
+@@ -184,6 +185,13 @@ that entered with ENABLE at 1 leaves with, in this order:
  5. ``egress_port`` from the action entry and ``redirected`` set if
     ``redirect`` is set.
  
