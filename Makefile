@@ -15,9 +15,10 @@ include eco/eco.mk
 # CI
 test: test-function test-early test-floorplan eco-ecn-function test-record-copy
 
+# The top's faults are the bench's bad cases (signoff/daman_acl.toml); they need only the sources.
 test-function:
 	signoff run signoff/acl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/acl_lookup.function
-	signoff run signoff/daman_acl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/daman_acl.function
+	signoff run signoff/daman_acl.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/ci/daman_acl.function
 
 # The top's synthesis takes the partition's ports and arcs from an abstract of the legalized
 # placement, the first stage that writes its own SDC.

@@ -88,3 +88,24 @@ reason = "held in pclk from the request toggle until the response returns; clk t
 scheme = "qualified"
 from = ["u_regs.response_rdata*", "u_regs.response_error"]
 reason = "held in clk from the response toggle until the next request; pclk takes them only once the toggle has passed u_apb.u_response_sync"
+
+# BAD CASES FOR THE BENCH'S RESET CHECKS
+# out_hdr holds while out_valid is low except at the third edge after rst_n falls, where it may
+# take only the header that the reset drops (interface specification, Top-level ports); the
+# APB outputs are 0 from the third pclk edge after presetn falls; the pclk domain sees the core
+# reset within 3 clk cycles plus 3 pclk edges of each edge of rst_n (Resets).
+[[fault]]
+patch = "tests/cases/out_hdr_loads_in_reset.patch"
+fails = "bench:run/test=core_reset,seed=4"
+
+[[fault]]
+patch = "tests/cases/out_hdr_cleared_by_reset.patch"
+fails = "bench:run/test=core_reset,seed=4"
+
+[[fault]]
+patch = "tests/cases/prdata_kept_in_apb_reset.patch"
+fails = "bench:run/test=apb_reset,seed=5"
+
+[[fault]]
+patch = "tests/cases/core_reset_seen_late.patch"
+fails = "bench:run/test=core_reset,seed=4"

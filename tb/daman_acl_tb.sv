@@ -7,7 +7,7 @@ module daman_acl_tb;
   localparam real PCLK_NS     = 10.0;
   localparam real RESET_NS    = 40.0;   // minimum pulse of either reset
   localparam real ARM_NS      = 30.0;   // a COMMIT is armed within this time of its setup edge
-  localparam real SETTLE_NS   = 35.0;   // a reset edge is seen in the other domain within this time
+  localparam real SETTLE_NS   = 35.0;   // stimulus margin: a reset edge has reached the other domain
   localparam int  VID_POOL    = 6;
   localparam int  ACTION_POOL = 12;
   localparam int  CLASS_POOL  = 3;
@@ -184,8 +184,15 @@ module daman_acl_tb;
   real         core_edge_ns  [$];
   bit          core_edge_high[$];
   real         apb_edge_ns   [$];
+  bit          apb_edge_high [$];
   int          status_seen;          // -1 unknown
   real         status_settle_ns;
+  real         status_reseen_ns;     // first pclk edge after an APB reset, -1 when decided
+  real         apb_taken_ns;         // pclk edge that took the last access
+  int          dropped_taken;        // core resets at whose third edge out_hdr took the dropped header
+  int          dropped_kept;         // and those at which it held
+  int          in_reset_judged;      // STATUS reads whose CORE_IN_RESET was judged
+  int          seen_judged;          // and whose CORE_RESET_SEEN was
   longint      apb_accesses;
   bit          last_error;
   bit          request_write;
@@ -737,13 +744,17 @@ module daman_acl_tb;
                      sb.model.priority_table[p][sb.model.bucket_index(sb.regs, key, p)][24*WAYS-1:0]));
   endfunction
 
+  function automatic bit outcome_allowed(expect_t item, int t, int r);
+    return out_hdr == item.outcome[t][r] && sb.group_allows(item.table_group, t) && sb.group_allows(item.reg_group, r);
+  endfunction
+
   function automatic void match_output(expect_t item);
     bit ok [2][2];
     bit table_any [2];
     bit reg_any [2];
     for (int t = 0; t < 2; t++)
       for (int r = 0; r < 2; r++)
-        ok[t][r] = out_hdr == item.outcome[t][r] && sb.group_allows(item.table_group, t) && sb.group_allows(item.reg_group, r);
+        ok[t][r] = outcome_allowed(item, t, r);
     for (int v = 0; v < 2; v++) begin
       table_any[v] = ok[v][0] || ok[v][1];
       reg_any[v]   = ok[0][v] || ok[1][v];
@@ -768,16 +779,39 @@ module daman_acl_tb;
 
   // OUTPUT CHECK, at the falling edge after each rising edge of clk
 
+  // At the third edge after rst_n falls, out_hdr may take the header then at
+  // rank 11, which the reset drops: the header due at the next edge.
+  function automatic bit takes_dropped_header(longint out_edge);
+    if (!core_cut_pending || cycle != core_fall_cycle + 3)
+      return 0;
+    if (expect_queue.size() == 0 || expect_queue[0].in_edge + LATENCY != out_edge)
+      return 0;
+    for (int t = 0; t < 2; t++)
+      for (int r = 0; r < 2; r++)
+        if (outcome_allowed(expect_queue[0], t, r))
+          return 1;
+    return 0;
+  endfunction
+
   function automatic void check_output();
     longint  out_edge;
     expect_t item;
     bit      lenient;
     out_edge = cycle + 1;
 
-    // out_hdr holds its value while out_valid is low; a core reset may clear it.
-    if (!out_valid && hold_known && out_hdr != last_out_hdr)
+    // out_hdr holds its last value while out_valid is low, at every edge from
+    // the one at which the power-up reset has acted (the first judged), except
+    // at the third edge after rst_n falls, where it may take a header that the
+    // reset drops (interface specification, Top-level ports).
+    if (!out_valid && hold_known && out_hdr != last_out_hdr && !takes_dropped_header(out_edge))
       fail($sformatf("out_hdr changed with out_valid low (%s)", describe(out_hdr)));
-    hold_known   = (hold_known || out_valid) && !core_cut_pending && rst_n;
+    if (hold_known && cycle == core_fall_cycle + 3 && core_cut_pending) begin
+      if (out_hdr != last_out_hdr)
+        dropped_taken++;
+      else
+        dropped_kept++;
+    end
+    hold_known   = 1;
     last_out_hdr = out_hdr;
 
     if (core_cut_pending && cycle >= core_fall_cycle + 3) begin
@@ -905,54 +939,85 @@ module daman_acl_tb;
   // APB CHECKS, at each falling edge of pclk
 
   function automatic void check_apb();
+    bit zeroed;
     if (!apb_check_enable)
       return;
-    if (!presetn && pclk_cycle >= apb_fall_pcycle + 3 && apb_pready)
-      fail("apb_pready high during the APB reset");
-    if (presetn && apb_in_reset && pclk_cycle <= apb_rise_pcycle + 2 && apb_pready)
-      fail("apb_pready high before the APB reset is released in the pclk domain");
+    // apb_pready, apb_pslverr and apb_prdata are 0 from the third pclk edge
+    // after presetn falls until the APB reset is released in the pclk domain,
+    // before the third edge after presetn rises (interface specification, Resets).
     if (presetn && pclk_cycle > apb_rise_pcycle + 2)
       apb_in_reset = 0;
+    zeroed = apb_in_reset && pclk_cycle >= apb_fall_pcycle + 3;
+    if (zeroed && (apb_pready || apb_pslverr || apb_prdata != '0))
+      fail($sformatf("APB outputs during the APB reset: pready %0d, pslverr %0d, prdata %08h",
+                     apb_pready, apb_pslverr, apb_prdata));
 
-    // apb_prdata changes only with the answer to a read without error; the
-    // first change elsewhere is reported and the rest are counted.
-    if (prdata_known && apb_prdata != last_prdata && !(apb_pready && !apb_pwrite && !apb_pslverr)) begin
+    // apb_prdata changes only with the answer to a read without error, and at
+    // the third pclk edge after presetn falls; the first change elsewhere is
+    // reported and the rest are counted.
+    if (prdata_known && apb_prdata != last_prdata && !(apb_pready && !apb_pwrite && !apb_pslverr) &&
+        !(zeroed && pclk_cycle == apb_fall_pcycle + 3)) begin
       prdata_faults++;
       if (prdata_faults == 1)
         fail($sformatf("apb_prdata changed from %08h to %08h in an answer to a %s with pslverr %0d",
                        last_prdata, apb_prdata, apb_pwrite ? "write" : "read", apb_pslverr));
     end
-    prdata_known = presetn && !apb_in_reset;
+    prdata_known = 1;
     last_prdata  = apb_prdata;
   endfunction
 
   // RESETS
 
-  // Level of rst_n over a window, or -1 when it changed inside the window.
-  function automatic int core_level(real from_ns, real to_ns);
+  // The pclk domain sees an edge of rst_n at time_ns from at most 3 clk
+  // cycles plus 3 pclk edges after it (interface specification, Resets): at
+  // the third pclk edge after time_ns + 3 clk periods.
+  function automatic real core_seen_ns(real time_ns);
+    return pclk_edge_after(time_ns + 3.0 * period_ns, 3);
+  endfunction
+
+  // The core reset as the pclk domain sees it at the pclk edge at edge_ns:
+  // 0 in reset, 1 out of it, -1 while an earlier edge of rst_n may not be
+  // seen there yet. rst_n is low from time 0.
+  function automatic int core_seen(real edge_ns);
     int level;
     level = 0;
     foreach (core_edge_ns[i]) begin
-      if (core_edge_ns[i] > from_ns && core_edge_ns[i] <= to_ns)
+      if (core_edge_ns[i] >= edge_ns)
+        break;
+      if (core_seen_ns(core_edge_ns[i]) > edge_ns + 0.001)
         return -1;
-      if (core_edge_ns[i] <= from_ns)
-        level = int'(core_edge_high[i]);
+      level = int'(core_edge_high[i]);
     end
     return level;
   endfunction
 
-  function automatic bit core_fall_between(real from_ns, real to_ns);
+  // A fall of rst_n up to to_ns that the pclk domain may not yet see at the
+  // pclk edge at edge_ns.
+  function automatic bit core_fall_unseen(real edge_ns, real to_ns);
     foreach (core_edge_ns[i])
-      if (!core_edge_high[i] && core_edge_ns[i] > from_ns && core_edge_ns[i] <= to_ns)
+      if (!core_edge_high[i] && core_edge_ns[i] <= to_ns && core_seen_ns(core_edge_ns[i]) > edge_ns + 0.001)
         return 1;
     return 0;
   endfunction
 
-  function automatic bit apb_reset_between(real from_ns, real to_ns);
-    foreach (apb_edge_ns[i])
-      if (apb_edge_ns[i] >= from_ns && apb_edge_ns[i] <= to_ns)
+  // The core reset may be seen at some pclk edge from from_ns to to_ns.
+  function automatic bit core_maybe_seen(real from_ns, real to_ns);
+    for (real edge_ns = from_ns; edge_ns < to_ns + 0.001; edge_ns += PCLK_NS)
+      if (core_seen(edge_ns) != 1)
         return 1;
     return 0;
+  endfunction
+
+  // The pclk edge that takes an access set up for the edge at setup_ns: while
+  // the APB reset is seen in the pclk domain the slave takes none, and the
+  // first access after it starts at the third pclk edge after presetn rises.
+  function automatic real apb_taken_edge(real setup_ns);
+    real taken;
+    taken = setup_ns;
+    foreach (apb_edge_ns[i])
+      if (apb_edge_high[i] && apb_edge_ns[i] <= $realtime && pclk_edge_after(apb_edge_ns[i], 3) > taken + 0.001)
+        taken = pclk_edge_after(apb_edge_ns[i], 3);
+    return taken;
   endfunction
 
   function automatic void core_reset_fall();
@@ -962,8 +1027,12 @@ module daman_acl_tb;
     core_cut_pending = 1;
     core_edge_ns.push_back($realtime);
     core_edge_high.push_back(0);
-    status_seen      = presetn ? 1 : -1;
-    status_settle_ns = $realtime + SETTLE_NS;
+    if (presetn) begin
+      status_seen      = 1;
+      status_settle_ns = core_seen_ns($realtime);
+      status_reseen_ns = -1.0;
+    end else
+      status_seen = -1;
 
     // An armed or issued write may or may not reach its macro.
     if (slot_state == SLOT_ARMING || slot_state == SLOT_ISSUED) begin
@@ -997,8 +1066,11 @@ module daman_acl_tb;
     apb_fall_pcycle = pclk_cycle;
     apb_in_reset    = 1;
     apb_edge_ns.push_back($realtime);
-    status_seen      = rst_n && core_level($realtime - SETTLE_NS, $realtime) == 1 ? 0 : -1;
-    status_settle_ns = $realtime + SETTLE_NS;
+    apb_edge_high.push_back(0);
+    // STATUS is cleared; whether it is set again is decided by the core reset
+    // as seen at the first pclk edge after the APB reset (check_status).
+    status_seen      = -1;
+    status_reseen_ns = -1.0;
     if (!apb_active_commit)
       return;
 
@@ -1017,6 +1089,8 @@ module daman_acl_tb;
   function automatic void apb_reset_rise();
     apb_rise_pcycle = pclk_cycle;
     apb_edge_ns.push_back($realtime);
+    apb_edge_high.push_back(1);
+    status_reseen_ns = pclk_edge_after($realtime, 3);
     // A held COMMIT is served again from the third pclk edge after release.
     if (slot_state == SLOT_RESERVE) begin
       commit_setup_ns = pclk_edge_after($realtime, 3);
@@ -1123,25 +1197,69 @@ module daman_acl_tb;
            (word_addr >= ADDR_RANGE && word_addr < ADDR_RANGE + 12'h080);
   endfunction
 
+  // STATUS is answered at the pclk edge that takes the access, from the core
+  // reset as seen at that edge (interface specification, Registers, Resets).
   function automatic void check_status(bit write, bit [31:0] wdata, bit [31:0] rdata, bit error, int waits);
-    int level;
+    int  level;
+    real taken;
+    taken = apb_taken_ns;
     if (error)
       fail("STATUS access ended with PSLVERR");
-    if (waits != 0 && !apb_reset_between(apb_setup_ns - PCLK_NS, $realtime))
+    if (waits != 0 && taken < apb_setup_ns + 0.001)
       fail($sformatf("STATUS answered after %0d wait states", waits));
+
+    // After an APB reset, CORE_RESET_SEEN is set again at the first pclk edge
+    // after it if the core reset is seen there or at a later edge.
+    if (status_seen < 0 && status_reseen_ns >= 0.0 && taken > status_reseen_ns - 0.001) begin
+      level = core_seen(status_reseen_ns);
+      if (level == 1) begin
+        status_seen      = 0;
+        status_settle_ns = status_reseen_ns;
+        status_reseen_ns = -1.0;
+      end else
+        for (real edge_ns = status_reseen_ns; edge_ns < taken + 0.001; edge_ns += PCLK_NS)
+          if (status_reseen_ns >= 0.0 && core_seen(edge_ns) == 0) begin
+            status_seen      = 1;
+            status_settle_ns = edge_ns;
+            status_reseen_ns = -1.0;
+          end
+    end
+
+    // A write of 1 to bit 0 clears CORE_RESET_SEEN at the edge that takes it,
+    // unless the core reset is seen at that edge; a later fall sets it again.
     if (write) begin
-      if (wdata[0])
-        status_seen = core_level(apb_setup_ns - SETTLE_NS, $realtime) == 1 ? 0 : -1;
+      if (wdata[0]) begin
+        status_reseen_ns = -1.0;
+        level = core_seen(taken);
+        if (level == 0)
+          status_seen = 1;
+        else if (level < 0)
+          status_seen = -1;
+        else begin
+          status_seen      = 0;
+          status_settle_ns = taken;
+          foreach (core_edge_ns[i])
+            if (!core_edge_high[i] && core_seen_ns(core_edge_ns[i]) > taken + 0.001) begin
+              status_seen      = 1;
+              status_settle_ns = core_seen_ns(core_edge_ns[i]);
+            end
+        end
+      end
       return;
     end
     if (rdata[31:2] != '0)
       fail($sformatf("STATUS reads %08h", rdata));
-    level = core_level(apb_setup_ns - SETTLE_NS, apb_setup_ns + PCLK_NS);
+    level = core_seen(taken);
+    if (level >= 0)
+      in_reset_judged++;
     if (level >= 0 && rdata[1] != !level[0])
-      fail($sformatf("STATUS.CORE_IN_RESET reads %0d with rst_n %0d", rdata[1], level));
-    if (apb_setup_ns >= status_settle_ns && status_seen >= 0 && rdata[0] != status_seen[0])
+      fail($sformatf("STATUS.CORE_IN_RESET reads %0d with the core reset %0s in the pclk domain",
+                     rdata[1], level == 0 ? "seen" : "not seen"));
+    if (taken > status_settle_ns - 0.001 && status_seen >= 0)
+      seen_judged++;
+    if (taken > status_settle_ns - 0.001 && status_seen >= 0 && rdata[0] != status_seen[0])
       fail($sformatf("STATUS.CORE_RESET_SEEN reads %0d, expected %0d", rdata[0], status_seen));
-    if (rdata[0] && apb_setup_ns >= status_settle_ns)
+    if (rdata[0] && taken > status_settle_ns - 0.001)
       status_seen = 1;
   endfunction
 
@@ -1155,8 +1273,8 @@ module daman_acl_tb;
     bit        commit;
     bit        dropped;
     bit        cut;
+    bit        fell;
     int        waits;
-    int        level;
     int        epoch;
     bit [31:0] expected;
 
@@ -1183,16 +1301,21 @@ module daman_acl_tb;
 
     apb_transfer(write, addr, wdata, commit ? (sweep_request ? 2 : 1) : 0, rdata, error, waits, dropped);
     note($sformatf("%s %03h %08h: rdata %08h pslverr %0d waits %0d dropped %0d", write ? "write" : "read", addr, wdata, rdata, error, waits, dropped));
+    apb_taken_ns = apb_taken_edge(apb_setup_ns);
 
-    // A core reset that falls during the access leaves its effect open; one
-    // that only rises shortly before it may still refuse it.
-    level = core_level(apb_setup_ns - SETTLE_NS, $realtime);
-    cut   = dropped || !rst_n || core_fall_between(apb_setup_ns - SETTLE_NS, $realtime);
-    if (kind != ACCESS_STATUS && (cut || (level != 1 && error))) begin
+    // A core reset that the pclk domain sees at the edge that takes the access
+    // refuses it (checked below). One that falls before the access ends but
+    // may not be seen yet at that edge cuts it off or not, and one that it
+    // may see from that edge until the answer (a rise not yet seen) may
+    // refuse it. A fall after the answer also leaves it open here, since the
+    // model has already taken the reset.
+    fell  = core_fall_unseen(apb_taken_ns, $realtime);
+    cut   = dropped || !rst_n || fell;
+    if (kind != ACCESS_STATUS && (cut || (error && core_maybe_seen(apb_taken_ns, apb_done_ns - PCLK_NS)))) begin
       uncertain = 1;
       // The core may have performed a write that the master dropped; headers
       // see either value until software reads the register back.
-      if (window && dropped && rst_n && !core_fall_between(apb_setup_ns - SETTLE_NS, $realtime)) begin
+      if (window && dropped && rst_n && !fell) begin
         window_pending = 1;
         pending_addr   = addr;
       end else if (window)
@@ -1203,9 +1326,10 @@ module daman_acl_tb;
 
     if (!dropped && kind == ACCESS_STATUS)
       check_status(write, wdata, rdata, error, waits);
-    else if (!dropped && core_level(apb_setup_ns - SETTLE_NS, apb_setup_ns + PCLK_NS) == 0 &&
-             !apb_reset_between(apb_setup_ns - SETTLE_NS, apb_setup_ns)) begin
-      if (!error || waits != 0)
+    else if (!dropped && core_seen(apb_taken_ns) == 0) begin
+      // Answered in its first access-phase cycle, which follows the setup
+      // edge unless the APB reset delayed the access.
+      if (!error || (waits != 0 && apb_taken_ns < apb_setup_ns + 0.001))
         fail($sformatf("access to %03h during the core reset: pslverr %0d after %0d wait states", addr, error, waits));
     end else if (!uncertain) begin
       if (error != (kind == ACCESS_ERROR))
@@ -1477,6 +1601,7 @@ module daman_acl_tb;
     core_edge_ns.push_back(0.0);
     core_edge_high.push_back(0);
     apb_edge_ns.push_back(0.0);
+    apb_edge_high.push_back(0);
     #(RESET_NS + 5.0 + $urandom_range(20000) / 1000.0);
     first_ns  = $urandom_range(15000) / 1000.0;
     second_ns = $urandom_range(15000) / 1000.0;
@@ -1530,6 +1655,8 @@ module daman_acl_tb;
       $display("FIGURE mlookups_per_s %0.2f", lookups);
     end
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("core resets %0d: out_hdr took the dropped header at %0d, held at %0d; STATUS reads judged: CORE_IN_RESET %0d, CORE_RESET_SEEN %0d",
+             core_reset_epoch, dropped_taken, dropped_kept, in_reset_judged, seen_judged);
     $display("FIGURE cycles %0d", cycle);
     if (prdata_faults > 0)
       $display("apb_prdata changed outside a read answer %0d times", prdata_faults);
@@ -2548,6 +2675,12 @@ module daman_acl_tb;
     core_reset_epoch  = 0;
     status_seen       = -1;
     status_settle_ns  = 0.0;
+    status_reseen_ns  = -1.0;
+    apb_taken_ns      = 0.0;
+    dropped_taken     = 0;
+    dropped_kept      = 0;
+    in_reset_judged   = 0;
+    seen_judged       = 0;
     apb_accesses      = 0;
     sb.default_bsel0     = 0;
     sweep_request     = 0;
