@@ -137,10 +137,10 @@ index ff345d0..4522028 100644
  
  endmodule
 diff --git a/tb/daman_acl_tb.sv b/tb/daman_acl_tb.sv
-index 33de615..fb51cf3 100644
+index 2d1b383..bec6959 100644
 --- a/tb/daman_acl_tb.sv
 +++ b/tb/daman_acl_tb.sv
-@@ -244,6 +244,7 @@ module daman_acl_tb;
+@@ -251,6 +251,7 @@ module daman_acl_tb;
      longint      hits [PARTITIONS];
      longint      misses;
      longint      enabled_headers [2];
@@ -148,7 +148,7 @@ index 33de615..fb51cf3 100644
  
      function bit [31:0] random_word();
        return $urandom;
-@@ -568,6 +569,7 @@ module daman_acl_tb;
+@@ -575,6 +576,7 @@ module daman_acl_tb;
        entry[1]  = chance(50);
        entry[8]  = chance(50);
        entry[12] = chance(50);
@@ -156,7 +156,7 @@ index 33de615..fb51cf3 100644
        return entry;
      endfunction
  
-@@ -669,6 +671,8 @@ module daman_acl_tb;
+@@ -676,6 +678,8 @@ module daman_acl_tb;
        bit [11:0] rule_priority;
        bit [10:0] action;
        enabled_headers[item.enable_new]++;
@@ -165,7 +165,7 @@ index 33de615..fb51cf3 100644
        if (!item.enable_new)
          return;
        model.classify(regs, model.build_key(regs, item.hdr), partition, rule_priority, action);
-@@ -711,8 +715,8 @@ module daman_acl_tb;
+@@ -718,8 +722,8 @@ module daman_acl_tb;
    endfunction
  
    function automatic string describe(header_t hdr);
@@ -176,7 +176,7 @@ index 33de615..fb51cf3 100644
    endfunction
  
    function automatic bit other_bits_differ(header_t got, header_t expected);
-@@ -1533,9 +1537,9 @@ module daman_acl_tb;
+@@ -1660,9 +1664,9 @@ module daman_acl_tb;
      $display("FIGURE cycles %0d", cycle);
      if (prdata_faults > 0)
        $display("apb_prdata changed outside a read answer %0d times", prdata_faults);
@@ -188,7 +188,7 @@ index 33de615..fb51cf3 100644
    endfunction
  
    // SHARED TEST STEPS
-@@ -1740,6 +1744,8 @@ module daman_acl_tb;
+@@ -1867,6 +1871,8 @@ module daman_acl_tb;
        @(negedge clk);
      stop_updates();
      drain();
@@ -197,7 +197,7 @@ index 33de615..fb51cf3 100644
    endtask
  
    function automatic bit wins(header_t hdr, int partition, bit [10:0] action);
-@@ -2450,6 +2456,117 @@ module daman_acl_tb;
+@@ -2577,6 +2583,117 @@ module daman_acl_tb;
      drain();
    endtask
  
@@ -315,7 +315,7 @@ index 33de615..fb51cf3 100644
    task automatic run_test();
      case (test_name)
        "workload":    test_workload();
-@@ -2461,6 +2578,7 @@ module daman_acl_tb;
+@@ -2588,6 +2705,7 @@ module daman_acl_tb;
        "enable":      test_enable();
        "registers":   test_registers();
        "random":      test_random();
@@ -323,7 +323,7 @@ index 33de615..fb51cf3 100644
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2562,6 +2680,7 @@ module daman_acl_tb;
+@@ -2695,6 +2813,7 @@ module daman_acl_tb;
      window_pending    = 0;
      sb.misses            = 0;
      sb.enabled_headers   = '{0, 0};
