@@ -865,3 +865,14 @@ setup, unless the record says otherwise.
      - 0 (router); DRC clean on the sampled windows
      - 3,452.5 (no cell added)
      - e01_ecn_release13.rst
+   * - b01
+     - daman_acl (bench)
+     - aa74257 (bench; RTL and layouts unchanged)
+     - function checks only: bench reset exemptions narrowed to the interface specification; make test-function and make eco-ecn-function pass, faults 4 of 4 (the frozen bench catches 1 of 4); seed sweep of 1,680 runs equal in verdict to the frozen bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - b01_bench_reset_checks.rst

@@ -59,11 +59,16 @@ the same checkout and build were still on the machine, and the rest of
 
 The figures in the lists and the table below are s10's, except where
 another run is named. The commits after e5ca9f2 change only the documents,
-the run records, runs/signoff.csv, and make targets that the layouts do not
-read (the ECO's part of `make signoff` and its partition run, the
-hand-off's choice of top, the record copy, the four-state check's folder,
-the floorplan check's ECO spares, the picture script's window);
-`make` still rebuilds release 1.2's databases from them. The released
+the run records, runs/signoff.csv, the top-level bench's reset checks and
+their bad cases (run b01: the stimulus and the bench figures are
+unchanged), and make targets that the layouts do not read (the ECO's part
+of `make signoff` and its partition run, the hand-off's choice of top, the
+record copy, the four-state check's folder, the floorplan check's ECO
+spares, the picture script's window, the top's fault check in
+`make test-function`); `make` still rebuilds release 1.2's databases from
+them. Release 1.2's sign-off ran e5ca9f2's bench; the changed bench passes
+the function checks (b01), and its gate-level runs (`gatesim`) on the final
+netlists wait for the next sign-off of the layouts. The released
 databases: the partition's `eco2/6_final.odb` (sha256 eb7b80053bd5...) and
 the top's `eco3/6_final.odb` (sha256 d8ae8116109f...), as `make handoff`
 read them.
@@ -323,6 +328,30 @@ weaknesses and the limits of what was checked.
   specification's. It is kept because it costs no setup. In t14's flat
   timing the crossing's hold slack at FF was +36.0 to +37.2 ps and its
   setup slack +348 ps or more (s04: hold +35.8 ps at FF).
+- The bench's reset checks (run b01) now hold to the interface
+  specification's bounds: `out_hdr` is judged at every edge, and at the
+  third edge after `rst_n` falls it may only take the header that the reset
+  drops; the APB outputs are judged 0 from the third `pclk` edge after
+  `presetn` falls; STATUS and the refusal of accesses are judged from the
+  core reset as seen at the `pclk` edge that takes the access, with the
+  bound of 3 `clk` cycles plus 3 `pclk` edges for each edge of `rst_n`.
+  What stays open: headers in flight at a core reset may be missing (the
+  specification allows it); an access whose completing edge comes in the
+  5 ns before a fall of `rst_n` is not judged, since the bench's model has
+  already taken the reset; CORE_RESET_SEEN stays unjudged after an APB
+  reset while an edge of `rst_n` may still be on its way at the first
+  `pclk` edge after it, and after a write of 1 taken while one may be; the
+  wait states of accesses that the APB reset delays are not counted; the
+  bench holds `in_valid` high for 30 ns after a COMMIT's setup edge, so the
+  write slot's first possible edge (interface specification, Table writes)
+  is not exercised; the APB reset's arrival in the `clk` domain has no
+  bound in the specification and the bench gives it 35 ns of stimulus
+  margin. A seed sweep (1,680 runs) found five runs that fail with this
+  bench and with the frozen one alike: lookups seeds 105, 114 and 115 (the
+  bench does not build its tie case) and both_resets seeds 439 and 441
+  (441: the bench's model loses the old-or-new state of an action entry
+  whose slot was issued when `presetn` falls just before `rst_n`; 439 not
+  traced). They are not among the twelve runs of sign-off.
 - The partition's own bench is an extra bench of its sign-off, and CI's
   bench check runs only the top's bench. At a release only the top's bench
   counts for the partition's mutants, and it misses one control mutant
@@ -356,7 +385,7 @@ Verilator, Icarus Verilog and KLayout, and the ASAP7 kit of the flow.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels; the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist; the ECN mark ECO's function checks on its patched copy (`make eco-ecn-function`); the copy of the ECO's record rows, with its bad case (`make test-record-copy`). `.ci/run` runs the same targets one by one at 8 threads |
+| `make test` | the CI test: lock, design, bench, coverage and mutants at both levels, and the top's fault check (the bench's bad cases); the partition through global placement with the early sign-off checks, the floorplan check and the rail ladders' guard and trim; the early checks of the top on its synthesized netlist; the ECN mark ECO's function checks on its patched copy (`make eco-ecn-function`); the copy of the ECO's record rows, with its bad case (`make test-record-copy`). `.ci/run` runs the same targets one by one at 8 threads |
 | `make acl_lookup-place`, `make daman_acl-place` | a level through placement, under `build/flow/` |
 | `make eco-ecn-function` | the ECN mark ECO's function checks: the tracked files copied to `build/eco/ecn/src`, `eco/ecn_mark.patch` applied without fuzz, then design, bench, coverage, mutants and the ECO's bad case (sign-off's fault check) in the copy |
 | `make checks` | the own checks: scan shift simulation through every chain, four-state simulation, flat timing across both levels, targets that sign-off does not measure |
