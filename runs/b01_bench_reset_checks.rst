@@ -184,9 +184,14 @@ this change leaves alone:
   staging word write is in flight; headers 2,000 cycles later leave with
   another redirect port than the model's. Not traced.
 
-Not run
--------
+Gate-level simulation
+---------------------
 
-Gate-level simulation of the changed bench (sign-off ``gatesim``) needs
-the final netlists of release 1.2, which are not on this machine; it runs
-with the next sign-off of the layouts.
+Sign-off's ``gatesim`` at ``-j 6`` with the changed bench, on the top's
+synthesized netlist as ``make test-early`` builds it (the partition's
+abstract from its legalized placement, ``-D abstract=`` as in that
+target): all twelve runs pass from three random starts and from all ones
+(12 of 12 synth items). The check's final-netlist item fails here, since
+release 1.2's final databases are not on this machine: gate-level
+simulation of the changed bench on the final netlists was not run, and
+waits for the next sign-off of the layouts.

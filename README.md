@@ -67,8 +67,9 @@ record copy, the four-state check's folder, the floorplan check's ECO
 spares, the picture script's window, the top's fault check in
 `make test-function`); `make` still rebuilds release 1.2's databases from
 them. Release 1.2's sign-off ran e5ca9f2's bench; the changed bench passes
-the function checks (b01), and its gate-level runs (`gatesim`) on the final
-netlists wait for the next sign-off of the layouts. The released
+the function checks and gate-level simulation of the synthesized top
+(b01), and its gate-level runs on the final netlists wait for the next
+sign-off of the layouts. The released
 databases: the partition's `eco2/6_final.odb` (sha256 eb7b80053bd5...) and
 the top's `eco3/6_final.odb` (sha256 d8ae8116109f...), as `make handoff`
 read them.
