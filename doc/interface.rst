@@ -365,8 +365,7 @@ in flight                                         the new value; headers in flig
 staging word write and a COMMIT                   not possible: the bus is held in the COMMIT
 two APB accesses, two register writes             not possible: one access at a time
 core reset and an APB access                      the access ends with PSLVERR, no effect
-STATUS clear and core reset seen at one          CORE_RESET_SEEN stays 1
-``pclk`` edge
+STATUS clear and core reset at one ``pclk`` edge  CORE_RESET_SEEN stays 1
 APB reset and a pending COMMIT                    cancelled if not yet issued, else written
                                                   without response
 core reset and APB reset together                 the effects of both; the order is free
