@@ -330,9 +330,10 @@ reset pulse is 4 ``pclk`` cycles (40 ns, 45 ``clk`` cycles) for either reset.
 
 - clears the APB slave, the holding registers, STATUS and both halves of both
   toggles, and does not change whether the core reset is seen in the ``pclk``
-  domain. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
-  third ``pclk`` edge after ``presetn`` falls; an access that the master holds
-  across the reset is served after it.
+  domain: CORE_RESET_SEEN is set again after the APB reset if the core reset
+  is still seen. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from
+  the third ``pclk`` edge after ``presetn`` falls; an access that the master
+  holds across the reset is served after it.
 - In the ``clk`` domain, a COMMIT that is armed without a slot is cancelled,
   and a slot already issued completes its write without a response. No other
   core state changes, and headers are not disturbed.

@@ -58,7 +58,8 @@ Exemptions
      - open until the next write of 1 when ``rst_n`` was low or had an
        edge in the 35 ns before ``presetn`` fell
      - ``presetn`` clears STATUS and does not change whether the core reset
-       is seen; the bit is set again if the core reset is seen after it
+       is seen; the bit is set again after the APB reset if the core reset
+       is still seen (stated in the specification with this change)
      - judged from the core reset as seen at the first ``pclk`` edge after
        the APB reset (0 if not seen there, 1 if seen there or later)
    * - headers in flight at a core reset
@@ -81,10 +82,10 @@ Exemptions
 Bad inputs
 ----------
 
-Four patches for sign-off's fault check (``tests/cases``, named in
-``signoff/daman_acl.toml``), each caught by the changed bench (make
-test-function, ``faults`` 4 of 4) and run against the frozen bench with the
-same fault entries:
+Five patches for sign-off's fault check (``tests/cases``, named in
+``signoff/daman_acl.toml``), each caught by the changed bench (``faults``
+5 of 5 at ``-j 4``) and run against the frozen bench with the same fault
+entries:
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +112,18 @@ same fault entries:
        reset not seen
      - caught later, at cycle 85,356, by another check (a COMMIT cut off by
        the core reset ended without PSLVERR)
+   * - ``status_set_in_apb_reset``: CORE_RESET_SEEN is set while the APB
+       reset holds STATUS clear
+     - apb_reset run, cycle 143 (after the power-up resets, released core
+       first): CORE_RESET_SEEN reads 1, expected 0
+     - not caught
+
+One more patch was tried and is not caught by either bench, so it is not
+among the fault entries: a write of 1 that clears CORE_RESET_SEEN even at
+an edge at which the core reset is seen. At any edge before the last one at
+which the reset is seen, the bit is set again at the next edge, and the
+specification's bound does not tell the bench which edge is the last, so
+the rule for that edge cannot be seen at the ports.
 
 Function checks
 ---------------
@@ -119,7 +132,7 @@ Function checks
 and mutants pass; top lock 2 of 2, design 14 of 14, bench 16 of 16,
 coverage 316 of 316 lines and 148 of 148 branches, mutants 30 of 30 (1
 equivalent) and control 20 of 20 (1 equivalent, 2 set aside), faults 4 of
-4. Bench figures are unchanged, since the stimulus is: 1,107.28 M
+4 (the fifth entry was added after this run and passed in the run above). Bench figures are unchanged, since the stimulus is: 1,107.28 M
 lookups/s, latency 12 cycles, 61,895 cycles (runs/signoff.csv holds the
 same). ``make eco-ecn-function`` at ``-j 6`` on the patched copy (the ECN
 patch refreshed to the changed bench and applied without fuzz): design 14

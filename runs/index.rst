@@ -868,7 +868,7 @@ setup, unless the record says otherwise.
    * - b01
      - daman_acl (bench)
      - aa74257 (bench; RTL and layouts unchanged)
-     - function checks only: bench reset exemptions narrowed to the interface specification; make test-function and make eco-ecn-function pass, faults 4 of 4 (the frozen bench catches 1 of 4); gatesim on the synthesized top 12 of 12 (final netlists not on this machine); seed sweep of 1,680 runs equal in verdict to the frozen bench
+     - function checks only: bench reset exemptions narrowed to the interface specification; make test-function and make eco-ecn-function pass, faults 5 of 5 (the frozen bench catches 1 of 5); gatesim on the synthesized top 12 of 12 (final netlists not on this machine); seed sweep of 1,680 runs equal in verdict to the frozen bench
      - not timed
      - not timed
      - not timed

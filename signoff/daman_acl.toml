@@ -93,7 +93,8 @@ reason = "held in clk from the response toggle until the next request; pclk take
 # out_hdr holds while out_valid is low except at the third edge after rst_n falls, where it may
 # take only the header that the reset drops (interface specification, Top-level ports); the
 # APB outputs are 0 from the third pclk edge after presetn falls; the pclk domain sees the core
-# reset within 3 clk cycles plus 3 pclk edges of each edge of rst_n (Resets).
+# reset within 3 clk cycles plus 3 pclk edges of each edge of rst_n; CORE_RESET_SEEN is set again
+# after an APB reset only if the core reset is still seen (Resets).
 [[fault]]
 patch = "tests/cases/out_hdr_loads_in_reset.patch"
 fails = "bench:run/test=core_reset,seed=4"
@@ -109,3 +110,7 @@ fails = "bench:run/test=apb_reset,seed=5"
 [[fault]]
 patch = "tests/cases/core_reset_seen_late.patch"
 fails = "bench:run/test=core_reset,seed=4"
+
+[[fault]]
+patch = "tests/cases/status_set_in_apb_reset.patch"
+fails = "bench:run/test=apb_reset,seed=5"

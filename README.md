@@ -341,7 +341,10 @@ weaknesses and the limits of what was checked.
   5 ns before a fall of `rst_n` is not judged, since the bench's model has
   already taken the reset; CORE_RESET_SEEN stays unjudged after an APB
   reset while an edge of `rst_n` may still be on its way at the first
-  `pclk` edge after it, and after a write of 1 taken while one may be; the
+  `pclk` edge after it, and after a write of 1 taken while one may be (the
+  rule that the set wins at the write's edge cannot be seen at the ports,
+  since the bound does not tell which edge is the last at which the reset
+  is seen); the
   wait states of accesses that the APB reset delays are not counted; the
   bench holds `in_valid` high for 30 ns after a COMMIT's setup edge, so the
   write slot's first possible edge (interface specification, Table writes)
